@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below was shown
+with a failing case, and each fix is part of the specification. The last
+column names the test or run in this repository that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 28 34
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The outer array's 10-bit modular compare of candidates overflows.
+       With every a priori at +127, the candidates into state 00 are A + 254
+       and A - 381, the 10-bit difference reads -389, and the wrong survivor
+       is kept on every step.
+     - high
+     - The compare adds the exact branch-metric difference to the wrapped
+       difference of the two stored metrics, in 12 bits. Output maxima use
+       metrics relative to state 0, in 12 bits (Decoding algorithm, sections
+       "State metrics" and "Extrinsic outputs").
+     - Model assertions on every compare and every spread
+       (``model/tdec_model.py``, run by ``model/test_model.py``). Frames 2
+       and 7 (saturated a priori) and 3 and 4 (noiseless, zero bit errors) in
+       bench run ``test=workload``.
+   * - 2
+     - The kit's fakeram simulation models OR each write into the stored
+       word, so a word written twice reads as the OR of both, and X survives
+       in written zeros.
+     - high
+     - Own overwrite models of both macros with the LEF's pins, reading X
+       while chip enable is low, named in ``design.json`` and in the
+       sign-off configuration.
+     - ``tb/models/fakeram7_256x32.v`` and ``tb/models/fakeram_256x64.v``.
+       Every extrinsic word is rewritten in each pass, so every bench run
+       with more than one iteration reads rewritten words. Gate-level runs
+       follow with the first routed netlist.
+   * - 3
+     - Lockstep windows cannot take a start alpha from the window before
+       them in the same pass, and the window-edge beta slot was rewritten
+       before it was read.
+     - high
+     - Window w > 0 starts from window w - 1's end alpha of the array's
+       previous pass. The window-edge beta is the current pass's value.
+     - Model and RTL agree over every frame of every bench run. Bench run
+       ``test=workload`` decodes two different frames back to back.
+   * - 4
+     - With two windows, whole-row writes clobber half of each pass's
+       extrinsics.
+     - medium
+     - Each two-window datapath would serve two ranges on alternate cycles.
+     - Not applicable: the design is built with four windows (see the
+       specification, section "Size"). The two-window datapath is not built,
+       and the top fails to elaborate with any other window count.
+   * - 5
+     - Synchronous resets never reach flops behind a closed clock gate, so
+       ``m_axis_tvalid`` can power up high.
+     - high
+     - Every clock gate is open while its domain's reset is asserted, and
+       each reset lasts at least two ``clk`` cycles.
+     - Bench runs ``test=idle`` (reset during idle) and
+       ``test=backpressure`` (reset during a stalled output). The four-state
+       netlist simulation follows with the first routed netlist.
+   * - 6
+     - Padding an early-``tlast`` frame races the first pass, and the
+       latency goal had no stated condition.
+     - high
+     - Each buffer's beat count makes rows beyond it read as zero. Latency
+       is defined with the decoder free.
+     - Bench run ``test=latency`` (early and long frames with the latency of
+       a clean frame), ``test=framing``, and the constant start-to-output
+       check of ``test=workload``.
+   * - 7
+     - A counter clear carried as a level toggle gives a clear that nobody
+       wrote when one domain is reset alone.
+     - medium
+     - A clear acts exactly once per accepted write. Writes are held off
+       while ``rst_n`` is low.
+     - Bench runs ``test=reset_core`` and ``test=reset_axil``, each after
+       one and after two clears, with an access in the first cycle after the
+       reset.
+   * - 8
+     - The power grid had no layer joining M8 and M9 to the M5 and M6 mesh.
+     - medium
+     - Sparse vertical M7 straps join M6 to M8. A macro grid joins the
+       fakeram M4 supply pins to M5.
+     - The CI flow run through global placement, which fails on an
+       unconnected supply. The IR-drop run follows with routing.
+
+The sub-window buffers were also recounted at about 8,100 flops against the
+plan's first estimate. This is not a fault, because the outline is sized from
+the measured synthesis area.

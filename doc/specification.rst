@@ -1,0 +1,232 @@
+Erodium-TDEC specification
+==========================
+
+Erodium-TDEC decodes a three-stage serially concatenated turbo code on
+1,024-bit frames for a deep-space telemetry ground receiver. You receive it as
+one hard macro, ``tdec``, on ASAP7 at 1.0 GHz, with about 48,000 placed cells
+and ten SRAM macros. The receiver carries four of these decoders, one per
+downlink channel.
+
+The code, the arithmetic and the decoding schedule are defined in the chapter
+"Decoding algorithm". The ports, registers and their behaviour are defined in
+the chapter "Interface". This chapter gives the architecture, the memories,
+the clocks and the floorplan, with the sizes and margins that follow from them.
+
+Architecture
+------------
+
+The decoder holds three soft-input soft-output (SISO) arrays, one for each
+trellis of the code. Only one array works at a time, and the other two are
+clock-gated. Each array has four max-log-MAP windows that run in lockstep, one
+trellis step per cycle, and every cycle all four windows address the same SRAM
+row. A four-way permutation network routes the row's lanes to the windows.
+
+=========================== =============================== ===========================================
+unit                        modules                         function
+=========================== =============================== ===========================================
+frame loader                ``tdec_loader``                 writes input beat b to channel row b,
+                                                            counts beats, flags framing errors
+channel prefetch            ``tdec_inner_prefetch``         reads a channel row per window every eight
+                                                            steps for the inner array
+sequencer                   ``tdec_seq``                    runs the 23 passes, gates the arrays,
+                                                            starts the output
+inner array                 ``tdec_inner_*``                four two-state windows on the second
+                                                            accumulator
+middle array                ``tdec_middle_*``               four two-state windows on the first
+                                                            accumulator
+outer array                 ``tdec_outer_*``                four four-state windows on the outer code
+address generators          ``tdec_qpp``                    pi1 and pi2 for read and write steps
+permutation networks        ``tdec_perm_*``                 lane rotation for reads, its inverse for
+                                                            writes
+reorder buffer              ``tdec_reorder``                1,024 decisions, disagreement count,
+                                                            32 output beats
+counters                    ``tdec_counters``               frame and error counters on ``clk``
+register block              ``tdec_regs``                   AXI4-Lite slave on ``axil_clk``
+=========================== =============================== ===========================================
+
+Interleaving
+------------
+
+With four windows of 512 positions, a quadratic permutation polynomial keeps
+every window in its own quarter of the other order: pi(k + 512w) mod 512 equals
+pi(k) mod 512 for every window w, and the quarter is (q + c w) mod 4 with
+q = floor(pi(k) / 512) and c = f1 mod 4. The pi1 network (c = 3) is a rotation
+with a reversal, and the pi2 network (c = 1) a plain rotation. Because f1 is
+odd and f2 even, pi(k) has the parity of k, so one step touches one bank of an
+even and odd pair.
+
+Memories
+--------
+
+============================================ ================ ====================================== =====================
+instances                                    macro            contents                               access
+============================================ ================ ====================================== =====================
+``u_chan_0``, ``u_chan_1``                   fakeram_256x64   channel LLRs of one frame each         loader writes, inner
+                                                                                                     reads
+``u_mem_m2i_even``, ``u_mem_m2i_odd``        fakeram7_256x32  middle extrinsic on m, middle order    middle writes, inner
+                                                                                                     reads through pi2
+``u_mem_i2m_even``, ``u_mem_i2m_odd``        fakeram7_256x32  inner extrinsic on a2, middle order    inner writes through
+                                                                                                     pi2, middle reads
+``u_mem_o2m_even``, ``u_mem_o2m_odd``        fakeram7_256x32  outer extrinsic on c, outer order      outer writes, middle
+                                                                                                     reads through pi1
+``u_mem_m2o_even``, ``u_mem_m2o_odd``        fakeram7_256x32  middle extrinsic on a1, outer order    middle writes through
+                                                                                                     pi1, outer reads
+============================================ ================ ====================================== =====================
+
+Position p of an order is stored at row p mod 512, lane floor(p / 512), in
+the even bank for even rows and in the odd bank for odd rows, at address
+(p mod 512) >> 1. Lane v is bits 8v + 7 to 8v. Within a pass each macro is
+only read or only written. The inner and middle arrays touch one bank of each
+memory per cycle, alternating with the parity of the step. The outer array
+reads both m2o banks and writes both o2m banks every cycle. The macros have no
+write mask, so every write is a whole row of four lanes.
+
+The loader fills one channel macro while the decoder reads the other. The
+prefetch reads channel row 64w + (k >> 3) for window w every eight steps, in
+turn for the four windows, into two 8-LLR registers per window.
+
+Every macro sits behind a wrapper (``tdec_sram_256x32``, ``tdec_sram_256x64``)
+that holds chip enable low whenever no access is made. The kit's simulation
+models OR new data into the stored word. Simulation therefore uses the
+project's own models in ``tb/models``, which overwrite the word and read X
+while chip enable is low.
+
+Window datapath
+---------------
+
+Each window runs the forward recursion over its whole window. Branch metrics
+are formed one stage ahead of the add-compare-select, which is the only
+single-cycle loop. The inputs and forward metrics of a 16-step sub-window are
+kept in a 16-entry input buffer and a 16-entry alpha buffer. The buffer is
+written in ascending order for even sub-windows and in descending order for
+odd ones, so the backward recursion of sub-window i reads each entry in the
+cycle in which the forward recursion of sub-window i + 1 overwrites it.
+
+The backward recursion of sub-window i runs while the forward recursion works
+on sub-window i + 1. Its start metric is the one that the same boundary
+produced in the array's previous pass, or the current pass's window-edge beta
+for the last sub-window. The extrinsic sum, maximum, subtraction, scaling and
+saturation are pipelined after the backward add-compare-select.
+
+Stored state per array:
+
+====== ============================== ============================== ===========
+array  boundary metrics               sub-window buffers             flops
+====== ============================== ============================== ===========
+inner  4 x 32 boundaries x 20 bits    4 x 16 x (14 + 20) bits        4,736
+middle 4 x 32 boundaries x 20 bits    4 x 16 x (16 + 20) bits        4,864
+outer  4 x 16 boundaries x 40 bits    4 x 16 x (16 + 40) bits        6,144
+====== ============================== ============================== ===========
+
+Schedule and cycle budget
+-------------------------
+
+A frame takes 23 passes. Each pass starts after the previous pass has written
+its last extrinsic. A pass costs its steps plus a fixed overhead: the read
+pipeline, the last backward sub-window, the extrinsic pipeline, the write
+pipeline and the handover.
+
+========================================================== ===============
+item                                                       cycles
+========================================================== ===============
+steps, iterations 1 to 5 (512 + 512 + 256 + 512 each)      8,960
+steps, iteration 6 (512 + 512 + 256)                       1,280
+pass overhead, 23 passes at no more than 40 each           920
+frame decode, planned                                      11,160
+throughput bound                                           11,500
+last input beat to first pass, last decision to output     16
+latency, planned (bound 11,600)                            11,176
+========================================================== ===============
+
+Every pipeline stage added to a pass adds 23 cycles to the frame, so a stage
+is added only where a placed path needs it. The measured frame time and
+latency are given in the run records.
+
+The disagreement count compares the iteration-5 and iteration-6 decisions. The
+reorder buffer is written in the iteration-5 outer pass, and in the
+iteration-6 outer pass each new decision is compared with the stored one
+before it overwrites it. A frame therefore starts its iteration-5 outer pass
+only after the previous frame has left the buffer. The sequencer waits at that
+pass boundary, which happens only under output backpressure.
+
+Clocks and resets
+-----------------
+
+======== ============ =========== ========== ==================================================
+clock    port         func        shift      notes
+======== ============ =========== ========== ==================================================
+clk      ``clk``      1.0 ns      10 ns      core, SRAMs, arrays, loader, reorder, counters
+axil_clk ``axil_clk`` 2.0 ns      10 ns      register block only. Rising edges on every second
+                                             ``clk`` rising edge at the pins
+======== ============ =========== ========== ==================================================
+
+The chip divides ``axil_clk`` from ``clk`` and balances both at the macro's
+pins, so the two clocks are timed together without clock groups or
+synchronizers. A command from the register block to the core is a pulse of one
+``axil_clk`` cycle that the core detects on its rising edge, so it acts once.
+
+No flop has an asynchronous reset, because ASAP7's scan flops have none. Each
+clock gate, instantiated or inferred, is held open while its domain's reset is
+asserted, so every flop sees the reset.
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at 100 MHz. Every flop is a scan flop. There are 16 scan chains:
+chains 0 to 14 hold ``clk`` registers and chain 15 holds only the register
+block's ``axil_clk`` registers, so no chain mixes clocks. Clock-gate test
+enables are driven by ``scan_en``.
+
+Clock gating
+------------
+
+The three array clock gates and the loader and reorder gates sit next to the
+clock root. With no frame in the decoder only the root, the sequencer, the
+loader's input stage, the counters and the register block are clocked. The
+SRAM clock pins hang on the ungated tree. Synthesis infers register-level
+gates (ICGx1, test enable on ``scan_en``) from the enables of the metric
+stores and buffers.
+
+Floorplan
+---------
+
+The floorplan follows the data from west to east: the loader band, the
+channel macro column with its pins facing east, the inner array, the pi2 block,
+the middle array, the pi1 block, the outer array and the reorder buffer at the
+east edge. The pi2 block is a 2 x 2 group whose west column holds the m2i pair
+with pins facing west, toward the inner array, and whose east column holds the
+i2m pair with pins facing east, toward the middle array. The pi1 block holds
+the o2m pair facing west and the m2o pair facing east. Each array's four
+windows are stacked north to south beside the macro column that they read, and
+each read permutation network sits at those pins.
+
+The macro columns are centred vertically. Signals may cross the macros on M5 to
+M7, because the macros block only M1 to M4. At least 5 um is kept free in front
+of every macro pin edge for the hold buffers that the fakeram inputs need. The
+register block sits at the north centre and the sequencer at the centre.
+
+============= ========================================
+pin group     edge
+============= ========================================
+LLR stream    west
+decoded       east
+stream and
+status
+AXI4-Lite,    north
+``axil_clk``,
+``axil_rst_n``
+``clk``,      south, centre
+``rst_n``
+scan          south
+============= ========================================
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps, and
+M8 and M9 straps that carry power only. M6 and M8 both run horizontally, so the
+M7 straps join the upper mesh to the lower one. A macro grid joins the fakeram
+M4 supply pins to M5. The block's supply pins are its M9 straps.
