@@ -76,8 +76,8 @@ any transaction in progress is abandoned. The core keeps decoding and counting.
 
 A clear command acts exactly once for each write that is accepted. A reset of
 either domain alone never creates a clear and never loses one that was
-accepted before it. After either reset ends, the next cycle of its clock can
-carry a transfer.
+accepted before it. After either reset ends, the first cycle of its clock can
+carry a transfer, with the acceptance timing given under "Registers".
 
 LLR stream
 ----------
@@ -178,11 +178,23 @@ address name               type  contents
 The counters are 32 bits wide and wrap around. A write acts on ``CONTROL``
 only where ``s_axil_wstrb[0]`` is set.
 
-A write is accepted when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high
-and no write response is pending. ``s_axil_awready`` and ``s_axil_wready`` then
-rise together for one cycle, and ``s_axil_bvalid`` rises in the next cycle. A
-read is accepted when no read response is pending, and ``s_axil_rvalid`` rises
-in the next cycle with the data sampled at acceptance.
+``s_axil_arready`` is high whenever no read response is pending, so a read is
+accepted at the first ``axil_clk`` edge at which ``s_axil_arvalid`` is high.
+``s_axil_rvalid`` rises after that edge with the data sampled there.
+
+A write is accepted one cycle after ``s_axil_awvalid`` and ``s_axil_wvalid``
+are first seen high together with no write response pending.
+``s_axil_awready`` and ``s_axil_wready`` rise together for that one cycle, and
+``s_axil_bvalid`` rises after the accepting edge. The registered ready keeps
+the port's input budget and output budget in separate cycles, because both
+together exceed the ``axil_clk`` period.
+
+The slave leaves the core reset at the first ``clk`` edge that samples
+``rst_n`` high. From then on it accepts transfers as above, so an access that
+is offered in the first ``axil_clk`` cycle after that edge is accepted at the
+end of that cycle (a read) or of the next one (a write). Because
+``axil_rst_n`` acts directly on the ready and valid outputs, they are low for
+the whole of a register reset, including its first cycle.
 
 Where requests meet:
 

@@ -1,0 +1,668 @@
+// Turbo decoder top
+
+module tdec #(
+  parameter int WINDOWS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        axil_clk,
+  input  logic        axil_rst_n,
+
+  input  logic [63:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  output logic        s_axis_tready,
+
+  output logic [31:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  output logic        m_axis_tlast,
+  output logic [15:0] m_axis_tuser,
+  input  logic        m_axis_tready,
+
+  output logic        stat_busy,
+  output logic        stat_frame_start,
+
+  input  logic [7:0]  s_axil_awaddr,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic [7:0]  s_axil_araddr,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+
+  input  logic        scan_en,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  // Only the four-window datapath is built
+  if (WINDOWS != 4) begin : g_windows_check
+    $error("tdec: WINDOWS = %0d is not built, only 4 windows are", WINDOWS);
+  end
+
+  // Chains are stitched after placement
+  assign scan_out = '0;
+
+  // Gated clocks
+  logic inner_clk;
+  logic middle_clk;
+  logic outer_clk;
+  logic loader_clk;
+  logic reorder_clk;
+
+  // Loader
+  logic            accept;
+  logic [1:0]      chan_write_enable;
+  logic [7:0]      chan_write_address;
+  logic [63:0]     chan_write_data;
+  logic [1:0]      release_buffer;
+  logic [1:0]      full;
+  logic [1:0][8:0] beat_count;
+  logic [1:0]      early;
+  logic [1:0]      long;
+  logic            filling;
+  logic            stored;
+  logic            stored_error;
+
+  // Sequencer
+  logic            frame_buffer;
+  logic [8:0]      frame_beats;
+  logic            frame_early;
+  logic            frame_long;
+  logic            decoding;
+  logic            prefetch_start;
+  logic [8:0]      step;
+  logic            inner_step_valid;
+  logic            middle_step_valid;
+  logic            outer_step_valid;
+  logic            inner_zero;
+  logic            middle_zero;
+  logic            capture;
+  logic            compare;
+  logic            output_start;
+
+  // Arrays
+  logic            inner_pass_start;
+  logic            inner_first_pass;
+  logic            inner_in_valid;
+  logic            inner_clock_enable;
+  logic [3:0][5:0] inner_llr;
+  logic [3:0][7:0] inner_apri;
+  logic            inner_out_valid;
+  logic [8:0]      inner_out_step;
+  logic [3:0][7:0] inner_ext;
+  logic            inner_pass_done;
+
+  logic            middle_pass_start;
+  logic            middle_first_pass;
+  logic            middle_in_valid;
+  logic            middle_clock_enable;
+  logic [3:0][7:0] middle_apri_m;
+  logic [3:0][7:0] middle_apri_a;
+  logic [3:0][7:0] middle_unused;
+  logic            middle_out_valid;
+  logic [8:0]      middle_out_step;
+  logic [3:0][7:0] middle_ext_m;
+  logic [3:0][7:0] middle_ext_a;
+  logic            middle_pass_done;
+
+  logic            outer_pass_start;
+  logic            outer_first_pass;
+  logic            outer_in_valid;
+  logic            outer_clock_enable;
+  logic [3:0][7:0] outer_apri_c0;
+  logic [3:0][7:0] outer_apri_c1;
+  logic            outer_out_valid;
+  logic [7:0]      outer_out_step;
+  logic [3:0][7:0] outer_ext_c0;
+  logic [3:0][7:0] outer_ext_c1;
+  logic [3:0]      outer_decision;
+  logic            outer_pass_done;
+
+  // Address generators
+  logic            pi1_read_valid;
+  logic [10:0]     pi1_read;
+  logic            pi1_write_valid;
+  logic [10:0]     pi1_write;
+  logic            pi2_read_valid;
+  logic [10:0]     pi2_read;
+  logic            pi2_write_valid;
+  logic [10:0]     pi2_write;
+
+  // Channel memories
+  logic [1:0]      chan_read_enable;
+  logic [7:0]      chan_read_address;
+  logic [1:0][63:0] chan_read_data;
+
+  // Reorder, counters and registers
+  logic            output_busy;
+  logic            last_accept;
+  logic            core_running;
+  logic            clear_request;
+  logic [31:0]     frames_in;
+  logic [31:0]     frames_out;
+  logic [31:0]     framing_errors;
+  logic [31:0]     disagree_frames;
+  logic [15:0]     last_status;
+
+  // Clock gates
+  tdec_clock_gate u_cg_inner (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (inner_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (inner_clk)
+  );
+
+  tdec_clock_gate u_cg_middle (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (middle_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  tdec_clock_gate u_cg_outer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (outer_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (outer_clk)
+  );
+
+  tdec_clock_gate u_cg_loader (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (loader_clk)
+  );
+
+  tdec_clock_gate u_cg_reorder (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (capture || output_start || output_busy),
+    .test_enable (scan_en),
+    .gated_clk   (reorder_clk)
+  );
+
+  // Frame loader and channel buffers
+  tdec_loader u_loader (
+    .clk            (clk),
+    .gated_clk      (loader_clk),
+    .rst_n          (rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tready  (s_axis_tready),
+    .accept         (accept),
+    .write_enable   (chan_write_enable),
+    .write_address  (chan_write_address),
+    .write_data     (chan_write_data),
+    .release_buffer (release_buffer),
+    .full           (full),
+    .beat_count     (beat_count),
+    .early          (early),
+    .long           (long),
+    .filling        (filling),
+    .stored         (stored),
+    .stored_error   (stored_error)
+  );
+
+  tdec_sram_256x64 u_chan_0 (
+    .clk          (clk),
+    .chip_enable  (chan_write_enable[0] || chan_read_enable[0]),
+    .write_enable (chan_write_enable[0]),
+    .address      (chan_write_enable[0] ? chan_write_address : chan_read_address),
+    .write_data   (chan_write_data),
+    .read_data    (chan_read_data[0])
+  );
+
+  tdec_sram_256x64 u_chan_1 (
+    .clk          (clk),
+    .chip_enable  (chan_write_enable[1] || chan_read_enable[1]),
+    .write_enable (chan_write_enable[1]),
+    .address      (chan_write_enable[1] ? chan_write_address : chan_read_address),
+    .write_data   (chan_write_data),
+    .read_data    (chan_read_data[1])
+  );
+
+  tdec_inner_prefetch u_prefetch (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (prefetch_start),
+    .buffer       (frame_buffer),
+    .beat_count   (frame_beats),
+    .read_enable  (chan_read_enable),
+    .read_address (chan_read_address),
+    .read_data_0  (chan_read_data[0]),
+    .read_data_1  (chan_read_data[1]),
+    .llr          (inner_llr)
+  );
+
+  // Sequencer
+  tdec_seq u_seq (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .full                (full),
+    .beat_count          (beat_count),
+    .early               (early),
+    .long                (long),
+    .release_buffer      (release_buffer),
+    .frame_buffer        (frame_buffer),
+    .frame_beats         (frame_beats),
+    .frame_early         (frame_early),
+    .frame_long          (frame_long),
+    .decoding            (decoding),
+    .stat_frame_start    (stat_frame_start),
+    .prefetch_start      (prefetch_start),
+    .step                (step),
+    .inner_step_valid    (inner_step_valid),
+    .middle_step_valid   (middle_step_valid),
+    .outer_step_valid    (outer_step_valid),
+    .inner_zero          (inner_zero),
+    .middle_zero         (middle_zero),
+    .inner_pass_start    (inner_pass_start),
+    .inner_first_pass    (inner_first_pass),
+    .inner_in_valid      (inner_in_valid),
+    .inner_clock_enable  (inner_clock_enable),
+    .inner_pass_done     (inner_pass_done),
+    .middle_pass_start   (middle_pass_start),
+    .middle_first_pass   (middle_first_pass),
+    .middle_in_valid     (middle_in_valid),
+    .middle_clock_enable (middle_clock_enable),
+    .middle_pass_done    (middle_pass_done),
+    .outer_pass_start    (outer_pass_start),
+    .outer_first_pass    (outer_first_pass),
+    .outer_in_valid      (outer_in_valid),
+    .outer_clock_enable  (outer_clock_enable),
+    .outer_pass_done     (outer_pass_done),
+    .capture             (capture),
+    .compare             (compare),
+    .output_start        (output_start),
+    .output_busy         (output_busy)
+  );
+
+  // SISO arrays
+  tdec_inner_array u_inner (
+    .clk        (inner_clk),
+    .rst_n      (rst_n),
+    .pass_start (inner_pass_start),
+    .first_pass (inner_first_pass),
+    .in_valid   (inner_in_valid),
+    .in_llr     (inner_llr),
+    .in_apri    (inner_apri),
+    .out_valid  (inner_out_valid),
+    .out_step   (inner_out_step),
+    .out_ext    (inner_ext),
+    .pass_done  (inner_pass_done)
+  );
+
+  tdec_middle_array u_middle (
+    .clk        (middle_clk),
+    .rst_n      (rst_n),
+    .pass_start (middle_pass_start),
+    .first_pass (middle_first_pass),
+    .in_valid   (middle_in_valid),
+    .in_apri_m  (middle_apri_m),
+    .in_apri_a  (middle_apri_a),
+    .out_valid  (middle_out_valid),
+    .out_step   (middle_out_step),
+    .out_ext_m  (middle_ext_m),
+    .out_ext_a  (middle_ext_a),
+    .pass_done  (middle_pass_done)
+  );
+
+  tdec_outer_array u_outer (
+    .clk          (outer_clk),
+    .rst_n        (rst_n),
+    .pass_start   (outer_pass_start),
+    .first_pass   (outer_first_pass),
+    .in_valid     (outer_in_valid),
+    .in_apri_c0   (outer_apri_c0),
+    .in_apri_c1   (outer_apri_c1),
+    .out_valid    (outer_out_valid),
+    .out_step     (outer_out_step),
+    .out_ext_c0   (outer_ext_c0),
+    .out_ext_c1   (outer_ext_c1),
+    .out_decision (outer_decision),
+    .pass_done    (outer_pass_done)
+  );
+
+  // Address generators
+  tdec_qpp #(
+    .F1 (31),
+    .F2 (64)
+  ) u_qpp_pi1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .read_valid     (middle_step_valid),
+    .read_step      (step),
+    .read_pi_valid  (pi1_read_valid),
+    .read_pi        (pi1_read),
+    .write_valid    (middle_out_valid),
+    .write_step     (middle_out_step),
+    .write_pi_valid (pi1_write_valid),
+    .write_pi       (pi1_write)
+  );
+
+  tdec_qpp #(
+    .F1 (45),
+    .F2 (96)
+  ) u_qpp_pi2 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .read_valid     (inner_step_valid),
+    .read_step      (step),
+    .read_pi_valid  (pi2_read_valid),
+    .read_pi        (pi2_read),
+    .write_valid    (inner_out_valid),
+    .write_step     (inner_out_step),
+    .write_pi_valid (pi2_write_valid),
+    .write_pi       (pi2_write)
+  );
+
+  // Extrinsic memories
+  logic        m2i_even_chip_enable;
+  logic        m2i_even_write_enable;
+  logic [7:0]  m2i_even_address;
+  logic [31:0] m2i_even_write_data;
+  logic [31:0] m2i_even_read_data;
+  logic        m2i_odd_chip_enable;
+  logic        m2i_odd_write_enable;
+  logic [7:0]  m2i_odd_address;
+  logic [31:0] m2i_odd_write_data;
+  logic [31:0] m2i_odd_read_data;
+
+  logic        i2m_even_chip_enable;
+  logic        i2m_even_write_enable;
+  logic [7:0]  i2m_even_address;
+  logic [31:0] i2m_even_write_data;
+  logic [31:0] i2m_even_read_data;
+  logic        i2m_odd_chip_enable;
+  logic        i2m_odd_write_enable;
+  logic [7:0]  i2m_odd_address;
+  logic [31:0] i2m_odd_write_data;
+  logic [31:0] i2m_odd_read_data;
+
+  logic        o2m_even_chip_enable;
+  logic        o2m_even_write_enable;
+  logic [7:0]  o2m_even_address;
+  logic [31:0] o2m_even_write_data;
+  logic [31:0] o2m_even_read_data;
+  logic        o2m_odd_chip_enable;
+  logic        o2m_odd_write_enable;
+  logic [7:0]  o2m_odd_address;
+  logic [31:0] o2m_odd_write_data;
+  logic [31:0] o2m_odd_read_data;
+
+  logic        m2o_even_chip_enable;
+  logic        m2o_even_write_enable;
+  logic [7:0]  m2o_even_address;
+  logic [31:0] m2o_even_write_data;
+  logic [31:0] m2o_even_read_data;
+  logic        m2o_odd_chip_enable;
+  logic        m2o_odd_write_enable;
+  logic [7:0]  m2o_odd_address;
+  logic [31:0] m2o_odd_write_data;
+  logic [31:0] m2o_odd_read_data;
+
+  tdec_sram_256x32 u_mem_m2i_even (
+    .clk          (clk),
+    .chip_enable  (m2i_even_chip_enable),
+    .write_enable (m2i_even_write_enable),
+    .address      (m2i_even_address),
+    .write_data   (m2i_even_write_data),
+    .read_data    (m2i_even_read_data)
+  );
+
+  tdec_sram_256x32 u_mem_m2i_odd (
+    .clk          (clk),
+    .chip_enable  (m2i_odd_chip_enable),
+    .write_enable (m2i_odd_write_enable),
+    .address      (m2i_odd_address),
+    .write_data   (m2i_odd_write_data),
+    .read_data    (m2i_odd_read_data)
+  );
+
+  tdec_sram_256x32 u_mem_i2m_even (
+    .clk          (clk),
+    .chip_enable  (i2m_even_chip_enable),
+    .write_enable (i2m_even_write_enable),
+    .address      (i2m_even_address),
+    .write_data   (i2m_even_write_data),
+    .read_data    (i2m_even_read_data)
+  );
+
+  tdec_sram_256x32 u_mem_i2m_odd (
+    .clk          (clk),
+    .chip_enable  (i2m_odd_chip_enable),
+    .write_enable (i2m_odd_write_enable),
+    .address      (i2m_odd_address),
+    .write_data   (i2m_odd_write_data),
+    .read_data    (i2m_odd_read_data)
+  );
+
+  tdec_sram_256x32 u_mem_o2m_even (
+    .clk          (clk),
+    .chip_enable  (o2m_even_chip_enable),
+    .write_enable (o2m_even_write_enable),
+    .address      (o2m_even_address),
+    .write_data   (o2m_even_write_data),
+    .read_data    (o2m_even_read_data)
+  );
+
+  tdec_sram_256x32 u_mem_o2m_odd (
+    .clk          (clk),
+    .chip_enable  (o2m_odd_chip_enable),
+    .write_enable (o2m_odd_write_enable),
+    .address      (o2m_odd_address),
+    .write_data   (o2m_odd_write_data),
+    .read_data    (o2m_odd_read_data)
+  );
+
+  tdec_sram_256x32 u_mem_m2o_even (
+    .clk          (clk),
+    .chip_enable  (m2o_even_chip_enable),
+    .write_enable (m2o_even_write_enable),
+    .address      (m2o_even_address),
+    .write_data   (m2o_even_write_data),
+    .read_data    (m2o_even_read_data)
+  );
+
+  tdec_sram_256x32 u_mem_m2o_odd (
+    .clk          (clk),
+    .chip_enable  (m2o_odd_chip_enable),
+    .write_enable (m2o_odd_write_enable),
+    .address      (m2o_odd_address),
+    .write_data   (m2o_odd_write_data),
+    .read_data    (m2o_odd_read_data)
+  );
+
+  // Permutation networks
+  tdec_perm_read #(
+    .SHIFT (1),
+    .DUAL  (1'b0)
+  ) u_perm_pi2_rd (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .read_valid        (pi2_read_valid),
+    .read_pi           (pi2_read),
+    .read_zero         (inner_zero),
+    .read_data         (inner_apri),
+    .write_valid       (middle_out_valid),
+    .write_step        (middle_out_step),
+    .write_data_even   (middle_ext_m),
+    .write_data_odd    (middle_ext_m),
+    .even_chip_enable  (m2i_even_chip_enable),
+    .even_write_enable (m2i_even_write_enable),
+    .even_address      (m2i_even_address),
+    .even_write_data   (m2i_even_write_data),
+    .even_read_data    (m2i_even_read_data),
+    .odd_chip_enable   (m2i_odd_chip_enable),
+    .odd_write_enable  (m2i_odd_write_enable),
+    .odd_address       (m2i_odd_address),
+    .odd_write_data    (m2i_odd_write_data),
+    .odd_read_data     (m2i_odd_read_data)
+  );
+
+  tdec_perm_write #(
+    .SHIFT (1),
+    .DUAL  (1'b0)
+  ) u_perm_pi2_wr (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .write_valid       (inner_out_valid),
+    .write_data        (inner_ext),
+    .write_pi_valid    (pi2_write_valid),
+    .write_pi          (pi2_write),
+    .read_valid        (middle_step_valid),
+    .read_step         (step),
+    .read_data_even    (middle_apri_m),
+    .read_data_odd     (middle_unused),
+    .even_chip_enable  (i2m_even_chip_enable),
+    .even_write_enable (i2m_even_write_enable),
+    .even_address      (i2m_even_address),
+    .even_write_data   (i2m_even_write_data),
+    .even_read_data    (i2m_even_read_data),
+    .odd_chip_enable   (i2m_odd_chip_enable),
+    .odd_write_enable  (i2m_odd_write_enable),
+    .odd_address       (i2m_odd_address),
+    .odd_write_data    (i2m_odd_write_data),
+    .odd_read_data     (i2m_odd_read_data)
+  );
+
+  tdec_perm_read #(
+    .SHIFT (3),
+    .DUAL  (1'b1)
+  ) u_perm_pi1_rd (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .read_valid        (pi1_read_valid),
+    .read_pi           (pi1_read),
+    .read_zero         (middle_zero),
+    .read_data         (middle_apri_a),
+    .write_valid       (outer_out_valid),
+    .write_step        ({1'b0, outer_out_step}),
+    .write_data_even   (outer_ext_c0),
+    .write_data_odd    (outer_ext_c1),
+    .even_chip_enable  (o2m_even_chip_enable),
+    .even_write_enable (o2m_even_write_enable),
+    .even_address      (o2m_even_address),
+    .even_write_data   (o2m_even_write_data),
+    .even_read_data    (o2m_even_read_data),
+    .odd_chip_enable   (o2m_odd_chip_enable),
+    .odd_write_enable  (o2m_odd_write_enable),
+    .odd_address       (o2m_odd_address),
+    .odd_write_data    (o2m_odd_write_data),
+    .odd_read_data     (o2m_odd_read_data)
+  );
+
+  tdec_perm_write #(
+    .SHIFT (3),
+    .DUAL  (1'b1)
+  ) u_perm_pi1_wr (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .write_valid       (middle_out_valid),
+    .write_data        (middle_ext_a),
+    .write_pi_valid    (pi1_write_valid),
+    .write_pi          (pi1_write),
+    .read_valid        (outer_step_valid),
+    .read_step         (step),
+    .read_data_even    (outer_apri_c0),
+    .read_data_odd     (outer_apri_c1),
+    .even_chip_enable  (m2o_even_chip_enable),
+    .even_write_enable (m2o_even_write_enable),
+    .even_address      (m2o_even_address),
+    .even_write_data   (m2o_even_write_data),
+    .even_read_data    (m2o_even_read_data),
+    .odd_chip_enable   (m2o_odd_chip_enable),
+    .odd_write_enable  (m2o_odd_write_enable),
+    .odd_address       (m2o_odd_address),
+    .odd_write_data    (m2o_odd_write_data),
+    .odd_read_data     (m2o_odd_read_data)
+  );
+
+  // Output reorder buffer
+  tdec_reorder u_reorder (
+    .clk            (reorder_clk),
+    .rst_n          (rst_n),
+    .capture        (capture),
+    .compare        (compare),
+    .decision_valid (outer_out_valid),
+    .decision_step  (outer_out_step),
+    .decision       (outer_decision),
+    .output_start   (output_start),
+    .frame_early    (frame_early),
+    .frame_long     (frame_long),
+    .output_busy    (output_busy),
+    .last_accept    (last_accept),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tready  (m_axis_tready)
+  );
+
+  // Status
+  assign stat_busy = filling || full[0] || full[1] || decoding || output_start || output_busy;
+
+  // Counters and register block
+  tdec_counters u_counters (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .running         (core_running),
+    .clear_request   (clear_request),
+    .frame_stored    (stored),
+    .frame_error     (stored_error),
+    .frame_sent      (last_accept),
+    .frame_status    (m_axis_tuser),
+    .frames_in       (frames_in),
+    .frames_out      (frames_out),
+    .framing_errors  (framing_errors),
+    .disagree_frames (disagree_frames),
+    .last_status     (last_status)
+  );
+
+  tdec_regs u_regs (
+    .axil_clk        (axil_clk),
+    .axil_rst_n      (axil_rst_n),
+    .core_running    (core_running),
+    .s_axil_awaddr   (s_axil_awaddr),
+    .s_axil_awvalid  (s_axil_awvalid),
+    .s_axil_awready  (s_axil_awready),
+    .s_axil_wdata    (s_axil_wdata),
+    .s_axil_wstrb    (s_axil_wstrb),
+    .s_axil_wvalid   (s_axil_wvalid),
+    .s_axil_wready   (s_axil_wready),
+    .s_axil_bresp    (s_axil_bresp),
+    .s_axil_bvalid   (s_axil_bvalid),
+    .s_axil_bready   (s_axil_bready),
+    .s_axil_araddr   (s_axil_araddr),
+    .s_axil_arvalid  (s_axil_arvalid),
+    .s_axil_arready  (s_axil_arready),
+    .s_axil_rdata    (s_axil_rdata),
+    .s_axil_rresp    (s_axil_rresp),
+    .s_axil_rvalid   (s_axil_rvalid),
+    .s_axil_rready   (s_axil_rready),
+    .status          ({output_busy, decoding, full[1], full[0], stat_busy}),
+    .frames_in       (frames_in),
+    .frames_out      (frames_out),
+    .framing_errors  (framing_errors),
+    .disagree_frames (disagree_frames),
+    .last_status     (last_status),
+    .clear_request   (clear_request)
+  );
+
+endmodule
