@@ -1,7 +1,7 @@
 // Turbo decoder top
 
 module tdec #(
-  parameter int WINDOWS = 4
+  parameter int WINDOWS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,9 +45,13 @@ module tdec #(
   output logic [15:0] scan_out
 );
 
-  // Only the four-window datapath is built
-  if (WINDOWS != 4) begin : g_windows_check
-    $error("tdec: WINDOWS = %0d is not built, only 4 windows are", WINDOWS);
+  // Only two and four windows are built
+  if (WINDOWS != 2 && WINDOWS != 4) begin : g_windows_check
+    $error("tdec: WINDOWS = %0d is not built, only 2 and 4 are", WINDOWS);
+
+    // Instantiate a module that does not exist, because some simulator settings turn the $error above
+    // into a warning and would build the design anyway.
+    tdec_windows_not_built u_stop ();
   end
 
   // Chains are stitched after placement
@@ -128,6 +132,29 @@ module tdec #(
   logic [3:0][7:0] outer_ext_c1;
   logic [3:0]      outer_decision;
   logic            outer_pass_done;
+
+  // Window side of the arrays
+  logic                    array_half;
+  logic [WINDOWS-1:0][5:0] inner_window_llr;
+  logic [WINDOWS-1:0][7:0] inner_window_apri;
+  logic                    inner_window_valid;
+  logic                    inner_window_half;
+  logic [WINDOWS-1:0][7:0] inner_window_ext;
+
+  logic [WINDOWS-1:0][7:0] middle_window_apri_m;
+  logic [WINDOWS-1:0][7:0] middle_window_apri_a;
+  logic                    middle_window_valid;
+  logic                    middle_window_half;
+  logic [WINDOWS-1:0][7:0] middle_window_ext_m;
+  logic [WINDOWS-1:0][7:0] middle_window_ext_a;
+
+  logic [WINDOWS-1:0][7:0] outer_window_apri_c0;
+  logic [WINDOWS-1:0][7:0] outer_window_apri_c1;
+  logic                    outer_window_valid;
+  logic                    outer_window_half;
+  logic [WINDOWS-1:0][7:0] outer_window_ext_c0;
+  logic [WINDOWS-1:0][7:0] outer_window_ext_c1;
+  logic [WINDOWS-1:0]      outer_window_decision;
 
   // Address generators
   logic            pi1_read_valid;
@@ -237,7 +264,9 @@ module tdec #(
     .read_data    (chan_read_data[1])
   );
 
-  tdec_inner_prefetch u_prefetch (
+  tdec_inner_prefetch #(
+    .WINDOWS (WINDOWS)
+  ) u_prefetch (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (prefetch_start),
@@ -251,7 +280,9 @@ module tdec #(
   );
 
   // Sequencer
-  tdec_seq u_seq (
+  tdec_seq #(
+    .WINDOWS (WINDOWS)
+  ) u_seq (
     .clk                 (clk),
     .rst_n               (rst_n),
     .full                (full),
@@ -272,6 +303,7 @@ module tdec #(
     .outer_step_valid    (outer_step_valid),
     .inner_zero          (inner_zero),
     .middle_zero         (middle_zero),
+    .in_half             (array_half),
     .inner_pass_start    (inner_pass_start),
     .inner_first_pass    (inner_first_pass),
     .inner_in_valid      (inner_in_valid),
@@ -293,50 +325,154 @@ module tdec #(
     .output_busy         (output_busy)
   );
 
+  // Present ranges w and w + 2 to window w in turn
+  if (WINDOWS == 4) begin : g_direct
+    assign inner_window_llr = inner_llr;
+    assign inner_window_apri = inner_apri;
+    assign middle_window_apri_m = middle_apri_m;
+    assign middle_window_apri_a = middle_apri_a;
+    assign outer_window_apri_c0 = outer_apri_c0;
+    assign outer_window_apri_c1 = outer_apri_c1;
+  end else begin : g_spread
+    for (genvar window = 0; window < WINDOWS; window++) begin : g_window
+      assign inner_window_llr[window] = array_half ? inner_llr[window+2] : inner_llr[window];
+      assign inner_window_apri[window] = array_half ? inner_apri[window+2] : inner_apri[window];
+      assign middle_window_apri_m[window] = array_half ? middle_apri_m[window+2] : middle_apri_m[window];
+      assign middle_window_apri_a[window] = array_half ? middle_apri_a[window+2] : middle_apri_a[window];
+      assign outer_window_apri_c0[window] = array_half ? outer_apri_c0[window+2] : outer_apri_c0[window];
+      assign outer_window_apri_c1[window] = array_half ? outer_apri_c1[window+2] : outer_apri_c1[window];
+    end
+  end
+
   // SISO arrays
-  tdec_inner_array u_inner (
+  tdec_inner_array #(
+    .WINDOWS (WINDOWS)
+  ) u_inner (
     .clk        (inner_clk),
     .rst_n      (rst_n),
     .pass_start (inner_pass_start),
     .first_pass (inner_first_pass),
     .in_valid   (inner_in_valid),
-    .in_llr     (inner_llr),
-    .in_apri    (inner_apri),
-    .out_valid  (inner_out_valid),
+    .in_half    (array_half),
+    .in_llr     (inner_window_llr),
+    .in_apri    (inner_window_apri),
+    .out_valid  (inner_window_valid),
     .out_step   (inner_out_step),
-    .out_ext    (inner_ext),
+    .out_half   (inner_window_half),
+    .out_ext    (inner_window_ext),
     .pass_done  (inner_pass_done)
   );
 
-  tdec_middle_array u_middle (
+  tdec_middle_array #(
+    .WINDOWS (WINDOWS)
+  ) u_middle (
     .clk        (middle_clk),
     .rst_n      (rst_n),
     .pass_start (middle_pass_start),
     .first_pass (middle_first_pass),
     .in_valid   (middle_in_valid),
-    .in_apri_m  (middle_apri_m),
-    .in_apri_a  (middle_apri_a),
-    .out_valid  (middle_out_valid),
+    .in_half    (array_half),
+    .in_apri_m  (middle_window_apri_m),
+    .in_apri_a  (middle_window_apri_a),
+    .out_valid  (middle_window_valid),
     .out_step   (middle_out_step),
-    .out_ext_m  (middle_ext_m),
-    .out_ext_a  (middle_ext_a),
+    .out_half   (middle_window_half),
+    .out_ext_m  (middle_window_ext_m),
+    .out_ext_a  (middle_window_ext_a),
     .pass_done  (middle_pass_done)
   );
 
-  tdec_outer_array u_outer (
+  tdec_outer_array #(
+    .WINDOWS (WINDOWS)
+  ) u_outer (
     .clk          (outer_clk),
     .rst_n        (rst_n),
     .pass_start   (outer_pass_start),
     .first_pass   (outer_first_pass),
     .in_valid     (outer_in_valid),
-    .in_apri_c0   (outer_apri_c0),
-    .in_apri_c1   (outer_apri_c1),
-    .out_valid    (outer_out_valid),
+    .in_half      (array_half),
+    .in_apri_c0   (outer_window_apri_c0),
+    .in_apri_c1   (outer_window_apri_c1),
+    .out_valid    (outer_window_valid),
     .out_step     (outer_out_step),
-    .out_ext_c0   (outer_ext_c0),
-    .out_ext_c1   (outer_ext_c1),
-    .out_decision (outer_decision),
+    .out_half     (outer_window_half),
+    .out_ext_c0   (outer_window_ext_c0),
+    .out_ext_c1   (outer_window_ext_c1),
+    .out_decision (outer_window_decision),
     .pass_done    (outer_pass_done)
+  );
+
+  // Gather the outputs of each step into whole rows
+  tdec_row_gather #(
+    .WINDOWS (WINDOWS),
+    .WIDTH   (8)
+  ) u_gather_inner (
+    .clk       (inner_clk),
+    .out_valid (inner_window_valid),
+    .out_half  (inner_window_half),
+    .out_data  (inner_window_ext),
+    .row_valid (inner_out_valid),
+    .row_data  (inner_ext)
+  );
+
+  tdec_row_gather #(
+    .WINDOWS (WINDOWS),
+    .WIDTH   (8)
+  ) u_gather_middle_m (
+    .clk       (middle_clk),
+    .out_valid (middle_window_valid),
+    .out_half  (middle_window_half),
+    .out_data  (middle_window_ext_m),
+    .row_valid (middle_out_valid),
+    .row_data  (middle_ext_m)
+  );
+
+  tdec_row_gather #(
+    .WINDOWS (WINDOWS),
+    .WIDTH   (8)
+  ) u_gather_middle_a (
+    .clk       (middle_clk),
+    .out_valid (middle_window_valid),
+    .out_half  (middle_window_half),
+    .out_data  (middle_window_ext_a),
+    .row_valid (),
+    .row_data  (middle_ext_a)
+  );
+
+  tdec_row_gather #(
+    .WINDOWS (WINDOWS),
+    .WIDTH   (8)
+  ) u_gather_outer_c0 (
+    .clk       (outer_clk),
+    .out_valid (outer_window_valid),
+    .out_half  (outer_window_half),
+    .out_data  (outer_window_ext_c0),
+    .row_valid (outer_out_valid),
+    .row_data  (outer_ext_c0)
+  );
+
+  tdec_row_gather #(
+    .WINDOWS (WINDOWS),
+    .WIDTH   (8)
+  ) u_gather_outer_c1 (
+    .clk       (outer_clk),
+    .out_valid (outer_window_valid),
+    .out_half  (outer_window_half),
+    .out_data  (outer_window_ext_c1),
+    .row_valid (),
+    .row_data  (outer_ext_c1)
+  );
+
+  tdec_row_gather #(
+    .WINDOWS (WINDOWS),
+    .WIDTH   (1)
+  ) u_gather_outer_decision (
+    .clk       (outer_clk),
+    .out_valid (outer_window_valid),
+    .out_half  (outer_window_half),
+    .out_data  (outer_window_decision),
+    .row_valid (),
+    .row_data  (outer_decision)
   );
 
   // Address generators

@@ -1,6 +1,8 @@
 // Inner channel prefetch
 
-module tdec_inner_prefetch (
+module tdec_inner_prefetch #(
+  parameter int WINDOWS = 4
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            start,
@@ -15,10 +17,14 @@ module tdec_inner_prefetch (
   output logic [3:0][5:0] llr
 );
 
+  localparam int RANGES = 4 / WINDOWS;
+  localparam int SLOT_BITS = 8 + RANGES;
+  localparam logic LAST_PHASE = 1'(RANGES - 1);
+
   logic                       active;
-  logic [8:0]                 slot;
+  logic [SLOT_BITS-1:0]       slot;
   logic                       slot_active;
-  logic [8:0]                 slot_current;
+  logic [SLOT_BITS-1:0]       slot_current;
   logic [7:0]                 row;
   logic                       row_read;
 
@@ -34,7 +40,10 @@ module tdec_inner_prefetch (
 
   logic [3:0][1:0][7:0][5:0]  store;
 
+  logic                       output_start;
   logic                       output_active;
+  logic                       output_phase;
+  logic                       output_advance;
   logic [8:0]                 output_step;
   logic [3:0]                 output_valid;
   logic [3:0][3:0]            output_select;
@@ -48,14 +57,14 @@ module tdec_inner_prefetch (
       active <= 1'b0;
       slot <= '0;
     end else if (slot_active) begin
-      active <= slot_current != 9'd511;
+      active <= slot_current != SLOT_BITS'(512 * RANGES - 1);
       slot <= slot_current + 1'b1;
     end
   end
 
-  // Read row 64w + i for window w in the first four slots of every eight
-  assign row = {slot_current[1:0], slot_current[8:3]};
-  assign row_read = slot_active && !slot_current[2];
+  // Read row 64w + i for range w in the first four cycles of every eight steps
+  assign row = {slot_current[1:0], slot_current[SLOT_BITS-1:SLOT_BITS-6]};
+  assign row_read = slot_active && slot_current[2 +: RANGES] == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,7 +82,7 @@ module tdec_inner_prefetch (
       read_address <= row;
       fetch_row_valid <= {1'b0, row} < beat_count;
       fetch_window <= slot_current[1:0];
-      fetch_parity <= slot_current[3];
+      fetch_parity <= slot_current[SLOT_BITS-6];
     end
   end
 
@@ -109,17 +118,25 @@ module tdec_inner_prefetch (
     end
   end
 
-  // Start the output steps three cycles before the first in_valid
+  // Start the output steps three cycles before the first in_valid, one cycle per half
+  assign output_start = slot_active && slot_current == SLOT_BITS'(5);
+  assign output_advance = output_active && output_phase == LAST_PHASE;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_active <= 1'b0;
+      output_phase <= 1'b0;
       output_step <= '0;
-    end else if (slot_active && slot_current == 9'd5) begin
+    end else if (output_start) begin
       output_active <= 1'b1;
+      output_phase <= 1'b0;
       output_step <= '0;
     end else if (output_active) begin
-      output_active <= output_step != 9'd511;
-      output_step <= output_step + 1'b1;
+      output_phase <= RANGES == 1 ? 1'b0 : !output_phase;
+      if (output_advance) begin
+        output_active <= output_step != 9'd511;
+        output_step <= output_step + 1'b1;
+      end
     end
   end
 
@@ -129,16 +146,16 @@ module tdec_inner_prefetch (
       output_valid <= '0;
     end else begin
       for (int window = 0; window < 4; window++) begin
-        output_valid[window] <= (slot_active && slot_current == 9'd5) || (output_active && output_step != 9'd511);
+        output_valid[window] <= output_start || (output_advance && output_step != 9'd511);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int window = 0; window < 4; window++) begin
-      if (slot_active && slot_current == 9'd5) begin
+      if (output_start) begin
         output_select[window] <= '0;
-      end else if (output_active) begin
+      end else if (output_advance) begin
         output_select[window] <= output_step[3:0] + 1'b1;
       end
     end

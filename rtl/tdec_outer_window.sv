@@ -2,34 +2,38 @@
 
 module tdec_outer_window #(
   parameter int STEPS = 256,
+  parameter int RANGES = 1,
   localparam int INDEX_BITS = $clog2(STEPS / 16)
 ) (
-  input  logic                  clk,
+  input  logic                        clk,
 
-  input  logic                  alpha_load,
-  input  logic [3:0][9:0]       alpha_start,
-  output logic [3:0][9:0]       alpha_end,
-  input  logic [3:1][9:0]       edge_in,
-  output logic [3:1][9:0]       edge_out,
+  input  logic                        alpha_load,
+  input  logic [RANGES-1:0][3:0][9:0] alpha_start,
+  output logic [RANGES-1:0][3:0][9:0] alpha_end,
+  input  logic [RANGES-1:0][3:1][9:0] edge_in,
+  output logic [RANGES-1:0][3:1][9:0] edge_out,
 
-  input  logic                  zero_start,
-  input  logic                  input_write,
-  input  logic [3:0]            input_slot,
-  input  logic                  beta_load,
-  input  logic                  beta_edge,
-  input  logic [INDEX_BITS-1:0] beta_index,
-  input  logic                  forward_enable,
-  input  logic [3:0]            alpha_slot,
-  input  logic                  backward_enable,
-  input  logic                  beta_finish,
-  input  logic                  boundary_write,
-  input  logic [INDEX_BITS-1:0] boundary_index,
+  input  logic                        zero_start,
+  input  logic                        input_write,
+  input  logic [3:0]                  input_slot,
+  input  logic                        input_half,
+  input  logic                        beta_load,
+  input  logic                        beta_edge,
+  input  logic [INDEX_BITS-1:0]       beta_index,
+  input  logic                        forward_enable,
+  input  logic [3:0]                  alpha_slot,
+  input  logic                        alpha_half,
+  input  logic                        backward_enable,
+  input  logic                        beta_finish,
+  input  logic                        boundary_write,
+  input  logic [INDEX_BITS-1:0]       boundary_index,
+  input  logic                        boundary_half,
 
-  input  logic [7:0]            even_llr,
-  input  logic [7:0]            odd_llr,
-  output logic [7:0]            even_ext,
-  output logic [7:0]            odd_ext,
-  output logic                  decision
+  input  logic [7:0]                  even_llr,
+  input  logic [7:0]                  odd_llr,
+  output logic [7:0]                  even_ext,
+  output logic [7:0]                  odd_ext,
+  output logic                        decision
 );
 
   localparam int SUB_WINDOWS = STEPS / 16;
@@ -60,13 +64,14 @@ module tdec_outer_window #(
   logic signed [7:0]  forward_odd;
   logic signed [8:0]  forward_both;
   logic signed [8:0]  forward_cross;
-  logic signed [9:0]  alpha [4];
+  logic signed [9:0]  alpha [RANGES][4];
+  logic signed [9:0]  start_metric [RANGES][4];
   logic signed [9:0]  alpha_next [4];
   logic signed [9:0]  alpha_low_difference;
   logic signed [9:0]  alpha_high_difference;
 
-  logic [15:0]        input_buffer [16];
-  logic [29:0]        alpha_buffer [16];
+  logic [15:0]        input_buffer [RANGES][16];
+  logic [29:0]        alpha_buffer [RANGES][16];
   logic [15:0]        stored_input;
   logic signed [7:0]  stored_even;
   logic signed [7:0]  stored_odd;
@@ -76,13 +81,13 @@ module tdec_outer_window #(
   logic signed [7:0]  backward_odd;
   logic signed [8:0]  backward_both;
   logic signed [8:0]  backward_cross;
-  logic signed [9:0]  beta [4];
+  logic signed [9:0]  beta [RANGES][4];
   logic signed [9:0]  beta_next [4];
   logic signed [9:0]  beta_zero_difference;
   logic signed [9:0]  beta_one_difference;
   logic [29:0]        beta_start;
   logic signed [9:0]  beta_last [4];
-  logic [29:0]        boundary [SUB_WINDOWS];
+  logic [29:0]        boundary [RANGES][SUB_WINDOWS];
 
   logic signed [9:0]  alpha_relative [1:3];
   logic signed [9:0]  beta_relative [1:3];
@@ -142,50 +147,59 @@ module tdec_outer_window #(
   // Write the input buffer
   always_ff @(posedge clk) begin
     if (input_write) begin
-      input_buffer[input_slot] <= {even_input, odd_input};
+      input_buffer[input_half][input_slot] <= {even_input, odd_input};
     end
   end
 
-  // Run the forward recursion
-  assign alpha_low_difference = alpha[0] - alpha[1];
-  assign alpha_high_difference = alpha[2] - alpha[3];
+  // Run the forward recursion on the range in alpha[0]
+  assign alpha_low_difference = alpha[0][0] - alpha[0][1];
+  assign alpha_high_difference = alpha[0][2] - alpha[0][3];
   assign alpha_next[0] = survivor(alpha_low_difference, 12'(forward_both),
-                                  alpha[0] + 10'(forward_both), alpha[1]);
+                                  alpha[0][0] + 10'(forward_both), alpha[0][1]);
   assign alpha_next[1] = survivor(alpha_high_difference, 12'(forward_cross),
-                                  alpha[2] + 10'(forward_odd), alpha[3] + 10'(forward_even));
+                                  alpha[0][2] + 10'(forward_odd), alpha[0][3] + 10'(forward_even));
   assign alpha_next[2] = survivor(alpha_low_difference, -12'(forward_both),
-                                  alpha[0], alpha[1] + 10'(forward_both));
+                                  alpha[0][0], alpha[0][1] + 10'(forward_both));
   assign alpha_next[3] = survivor(alpha_high_difference, -12'(forward_cross),
-                                  alpha[2] + 10'(forward_even), alpha[3] + 10'(forward_odd));
+                                  alpha[0][2] + 10'(forward_even), alpha[0][3] + 10'(forward_odd));
 
+  // Rotate the ranges through the recursion, so that each range keeps a single-cycle loop while the
+  // ranges take turns.
   always_ff @(posedge clk) begin
     for (int state = 0; state < 4; state++) begin
       if (alpha_load) begin
-        alpha[state] <= alpha_start[state];
+        for (int range = 0; range < RANGES; range++) begin
+          alpha[range][state] <= start_metric[range][state];
+        end
       end else if (forward_enable) begin
-        alpha[state] <= alpha_next[state];
+        for (int range = 0; range < RANGES - 1; range++) begin
+          alpha[range][state] <= alpha[range+1][state];
+        end
+        alpha[RANGES-1][state] <= alpha_next[state];
       end
     end
   end
 
-  always_comb begin
-    for (int state = 0; state < 4; state++) begin
-      alpha_end[state] = alpha[state];
+  // Unpack the start and end metrics
+  for (genvar range = 0; range < RANGES; range++) begin : g_range
+    for (genvar state = 0; state < 4; state++) begin : g_state
+      assign start_metric[range][state] = alpha_start[range][state];
+      assign alpha_end[range][state] = alpha[range][state];
     end
   end
 
   // Write relative alphas
   always_ff @(posedge clk) begin
     if (forward_enable) begin
-      alpha_buffer[alpha_slot] <= {alpha[3] - alpha[0],
-                                   alpha[2] - alpha[0],
-                                   alpha[1] - alpha[0]};
+      alpha_buffer[alpha_half][alpha_slot] <= {alpha[0][3] - alpha[0][0],
+                                               alpha[0][2] - alpha[0][0],
+                                               alpha[0][1] - alpha[0][0]};
     end
   end
 
   // Read each slot in the cycle that the forward recursion rewrites it, so that one buffer serves
   // both recursions.
-  assign stored_input = input_buffer[input_slot];
+  assign stored_input = input_buffer[input_half][input_slot];
   assign stored_even = stored_input[15:8];
   assign stored_odd = stored_input[7:0];
 
@@ -200,36 +214,41 @@ module tdec_outer_window #(
   // Select the backward start
   always_comb begin
     if (beta_edge) begin
-      beta_start = edge_in;
+      beta_start = edge_in[input_half];
     end else if (zero_start) begin
       beta_start = '0;
     end else begin
-      beta_start = boundary[beta_index];
+      beta_start = boundary[input_half][beta_index];
     end
   end
 
-  // Run the backward recursion
-  assign beta_zero_difference = beta[0] - beta[2];
-  assign beta_one_difference = beta[1] - beta[3];
+  // Run the backward recursion on the range in beta[0]
+  assign beta_zero_difference = beta[0][0] - beta[0][2];
+  assign beta_one_difference = beta[0][1] - beta[0][3];
   assign beta_next[0] = survivor(beta_zero_difference, 12'(backward_both),
-                                 beta[0] + 10'(backward_both), beta[2]);
+                                 beta[0][0] + 10'(backward_both), beta[0][2]);
   assign beta_next[1] = survivor(beta_zero_difference, -12'(backward_both),
-                                 beta[0], beta[2] + 10'(backward_both));
+                                 beta[0][0], beta[0][2] + 10'(backward_both));
   assign beta_next[2] = survivor(beta_one_difference, 12'(backward_cross),
-                                 beta[1] + 10'(backward_odd), beta[3] + 10'(backward_even));
+                                 beta[0][1] + 10'(backward_odd), beta[0][3] + 10'(backward_even));
   assign beta_next[3] = survivor(beta_one_difference, -12'(backward_cross),
-                                 beta[1] + 10'(backward_even), beta[3] + 10'(backward_odd));
+                                 beta[0][1] + 10'(backward_even), beta[0][3] + 10'(backward_odd));
 
+  // Rotate the ranges, loading the start of the range that enters next
   always_ff @(posedge clk) begin
-    if (beta_load) begin
-      beta[0] <= '0;
-      beta[1] <= beta_start[9:0];
-      beta[2] <= beta_start[19:10];
-      beta[3] <= beta_start[29:20];
-    end else if (backward_enable) begin
-      for (int state = 0; state < 4; state++) begin
-        beta[state] <= beta_next[state];
+    for (int state = 0; state < 4; state++) begin
+      if (backward_enable) begin
+        for (int range = 0; range < RANGES - 1; range++) begin
+          beta[range][state] <= beta[range+1][state];
+        end
+        beta[RANGES-1][state] <= beta_next[state];
       end
+    end
+    if (beta_load) begin
+      beta[0][0] <= '0;
+      beta[0][1] <= beta_start[9:0];
+      beta[0][2] <= beta_start[19:10];
+      beta[0][3] <= beta_start[29:20];
     end
   end
 
@@ -246,23 +265,27 @@ module tdec_outer_window #(
   // gives the same outputs and the same later starts.
   always_ff @(posedge clk) begin
     if (boundary_write) begin
-      boundary[boundary_index] <= {beta_last[3] - beta_last[0],
-                                   beta_last[2] - beta_last[0],
-                                   beta_last[1] - beta_last[0]};
+      boundary[boundary_half][boundary_index] <= {beta_last[3] - beta_last[0],
+                                                  beta_last[2] - beta_last[0],
+                                                  beta_last[1] - beta_last[0]};
     end
   end
 
-  assign edge_out = boundary[0];
+  always_comb begin
+    for (int range = 0; range < RANGES; range++) begin
+      edge_out[range] = boundary[range][0];
+    end
+  end
 
   // Take relative metrics
-  assign stored_alpha = alpha_buffer[alpha_slot];
+  assign stored_alpha = alpha_buffer[alpha_half][alpha_slot];
 
   always_ff @(posedge clk) begin
     alpha_relative[1] <= stored_alpha[9:0];
     alpha_relative[2] <= stored_alpha[19:10];
     alpha_relative[3] <= stored_alpha[29:20];
     for (int state = 1; state < 4; state++) begin
-      beta_relative[state] <= beta[state] - beta[0];
+      beta_relative[state] <= beta[0][state] - beta[0][0];
     end
     output_even <= backward_even;
     output_odd <= backward_odd;

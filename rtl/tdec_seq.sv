@@ -1,6 +1,8 @@
 // Pass sequencer
 
-module tdec_seq (
+module tdec_seq #(
+  parameter int WINDOWS = 4
+) (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -24,6 +26,7 @@ module tdec_seq (
   output logic            outer_step_valid,
   output logic            inner_zero,
   output logic            middle_zero,
+  output logic            in_half,
 
   output logic            inner_pass_start,
   output logic            inner_first_pass,
@@ -59,6 +62,7 @@ module tdec_seq (
 
   localparam logic [4:0] LAST_PASS = 5'd22;
   localparam logic [4:0] STORE_PASS = 5'd18;
+  localparam int RANGES = 4 / WINDOWS;
 
   phase_t      phase;
   logic [4:0]  pass;
@@ -70,11 +74,15 @@ module tdec_seq (
 
   logic        frame_ready;
   logic        pass_done;
+  logic        half;
+  logic        step_end;
+  logic        final_step;
   logic        last_step;
   logic        begin_pass;
   logic [4:0]  begin_index;
 
   logic [2:0]  valid_pipe;
+  logic [2:0]  half_pipe;
   logic [1:0]  start_pipe;
   logic        start_step;
 
@@ -89,7 +97,21 @@ module tdec_seq (
 
   assign frame_ready = full[decode_buffer];
   assign pass_done = (inner_kind && inner_pass_done) || (middle_kind && middle_pass_done) || (outer_kind && outer_pass_done);
-  assign last_step = outer_kind ? step == 9'd255 : step == 9'd511;
+  assign final_step = outer_kind ? step == 9'd255 : step == 9'd511;
+  assign last_step = final_step && step_end;
+
+  // Hold each step for both halves
+  assign step_end = RANGES == 1 || half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half <= 1'b0;
+    end else if (RANGES == 1 || begin_pass) begin
+      half <= 1'b0;
+    end else if (phase == RUN) begin
+      half <= !half;
+    end
+  end
 
   // Decide when the next pass begins
   always_comb begin
@@ -139,7 +161,9 @@ module tdec_seq (
           end
         end
         RUN: begin
-          step <= step + 1'b1;
+          if (step_end) begin
+            step <= step + 1'b1;
+          end
           if (last_step) begin
             phase <= DRAIN;
           end
@@ -163,16 +187,16 @@ module tdec_seq (
     end
   end
 
-  // Issue the steps to the address stages
+  // Issue each step to the address stages once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inner_step_valid <= 1'b0;
       middle_step_valid <= 1'b0;
       outer_step_valid <= 1'b0;
     end else begin
-      inner_step_valid <= phase == LEAD && lead == 2'd2 && inner_kind || phase == RUN && !last_step && inner_kind;
-      middle_step_valid <= (begin_pass || phase == RUN && !last_step) && (begin_pass ? !is_inner(begin_index) && !is_outer(begin_index) : middle_kind);
-      outer_step_valid <= (begin_pass || phase == RUN && !last_step) && (begin_pass ? is_outer(begin_index) : outer_kind);
+      inner_step_valid <= phase == LEAD && lead == 2'd2 && inner_kind || phase == RUN && step_end && !final_step && inner_kind;
+      middle_step_valid <= (begin_pass || phase == RUN && step_end && !final_step) && (begin_pass ? !is_inner(begin_index) && !is_outer(begin_index) : middle_kind);
+      outer_step_valid <= (begin_pass || phase == RUN && step_end && !final_step) && (begin_pass ? is_outer(begin_index) : outer_kind);
     end
   end
 
@@ -197,14 +221,16 @@ module tdec_seq (
   end
 
   // Delay the step valid to the array inputs
-  assign start_step = phase == RUN && step == 9'd0;
+  assign start_step = phase == RUN && step == 9'd0 && !half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
+      half_pipe <= '0;
       start_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[1:0], phase == RUN};
+      half_pipe <= {half_pipe[1:0], half};
       start_pipe <= {start_pipe[0], start_step};
     end
   end
@@ -217,6 +243,7 @@ module tdec_seq (
       inner_pass_start <= 1'b0;
       middle_pass_start <= 1'b0;
       outer_pass_start <= 1'b0;
+      in_half <= 1'b0;
     end else begin
       inner_in_valid <= valid_pipe[2] && inner_kind;
       middle_in_valid <= valid_pipe[2] && middle_kind;
@@ -224,6 +251,7 @@ module tdec_seq (
       inner_pass_start <= start_pipe[1] && inner_kind;
       middle_pass_start <= start_pipe[1] && middle_kind;
       outer_pass_start <= start_pipe[1] && outer_kind;
+      in_half <= half_pipe[2];
     end
   end
 

@@ -4,33 +4,37 @@ module tdec_siso_accumulator_window #(
   parameter int CODE_WIDTH = 8,
   parameter bit CODE_OUTPUT = 1'b1,
   parameter int STEPS = 512,
+  parameter int RANGES = 1,
   localparam int INDEX_BITS = $clog2(STEPS / 16)
 ) (
-  input  logic                         clk,
+  input  logic                        clk,
 
-  input  logic                         alpha_load,
-  input  logic [1:0][9:0]              alpha_start,
-  output logic [1:0][9:0]              alpha_end,
-  input  logic [9:0]                   edge_in,
-  output logic [9:0]                   edge_out,
+  input  logic                        alpha_load,
+  input  logic [RANGES-1:0][1:0][9:0] alpha_start,
+  output logic [RANGES-1:0][1:0][9:0] alpha_end,
+  input  logic [RANGES-1:0][9:0]      edge_in,
+  output logic [RANGES-1:0][9:0]      edge_out,
 
-  input  logic                         zero_start,
-  input  logic                         input_write,
-  input  logic [3:0]                   input_slot,
-  input  logic                         beta_load,
-  input  logic                         beta_edge,
-  input  logic [INDEX_BITS-1:0]        beta_index,
-  input  logic                         forward_enable,
-  input  logic [3:0]                   alpha_slot,
-  input  logic                         backward_enable,
-  input  logic                         beta_finish,
-  input  logic                         boundary_write,
-  input  logic [INDEX_BITS-1:0]        boundary_index,
+  input  logic                        zero_start,
+  input  logic                        input_write,
+  input  logic [3:0]                  input_slot,
+  input  logic                        input_half,
+  input  logic                        beta_load,
+  input  logic                        beta_edge,
+  input  logic [INDEX_BITS-1:0]       beta_index,
+  input  logic                        forward_enable,
+  input  logic [3:0]                  alpha_slot,
+  input  logic                        alpha_half,
+  input  logic                        backward_enable,
+  input  logic                        beta_finish,
+  input  logic                        boundary_write,
+  input  logic [INDEX_BITS-1:0]       boundary_index,
+  input  logic                        boundary_half,
 
-  input  logic [7:0]                   info_llr,
-  input  logic [CODE_WIDTH-1:0]        code_llr,
-  output logic [7:0]                   info_ext,
-  output logic [7:0]                   code_ext
+  input  logic [7:0]                  info_llr,
+  input  logic [CODE_WIDTH-1:0]       code_llr,
+  output logic [7:0]                  info_ext,
+  output logic [7:0]                  code_ext
 );
 
   localparam int SUB_WINDOWS = STEPS / 16;
@@ -60,12 +64,13 @@ module tdec_siso_accumulator_window #(
   logic signed [7:0]            forward_info;
   logic signed [7:0]            forward_code;
   logic signed [8:0]            forward_both;
-  logic signed [9:0]            alpha [2];
+  logic signed [9:0]            alpha [RANGES][2];
+  logic signed [9:0]            start_metric [RANGES][2];
   logic signed [9:0]            alpha_next [2];
   logic signed [9:0]            alpha_difference;
 
-  logic [7+CODE_WIDTH:0]        input_buffer [16];
-  logic [9:0]                   alpha_buffer [16];
+  logic [7+CODE_WIDTH:0]        input_buffer [RANGES][16];
+  logic [9:0]                   alpha_buffer [RANGES][16];
   logic [7+CODE_WIDTH:0]        stored_input;
   logic signed [7:0]            stored_info;
   logic signed [CODE_WIDTH-1:0] stored_code;
@@ -74,12 +79,12 @@ module tdec_siso_accumulator_window #(
   logic signed [7:0]            backward_code;
   logic signed [8:0]            backward_both;
   logic signed [8:0]            backward_cross;
-  logic signed [9:0]            beta [2];
+  logic signed [9:0]            beta [RANGES][2];
   logic signed [9:0]            beta_next [2];
   logic signed [9:0]            beta_difference;
   logic signed [9:0]            beta_start;
   logic signed [9:0]            beta_last [2];
-  logic [9:0]                   boundary [SUB_WINDOWS];
+  logic [9:0]                   boundary [RANGES][SUB_WINDOWS];
 
   logic signed [9:0]            alpha_relative;
   logic signed [9:0]            beta_relative;
@@ -110,40 +115,52 @@ module tdec_siso_accumulator_window #(
   // Write the input buffer
   always_ff @(posedge clk) begin
     if (input_write) begin
-      input_buffer[input_slot] <= {info_input, code_input};
+      input_buffer[input_half][input_slot] <= {info_input, code_input};
     end
   end
 
-  // Run the forward recursion
-  assign alpha_difference = alpha[0] - alpha[1];
+  // Run the forward recursion on the range in alpha[0]
+  assign alpha_difference = alpha[0][0] - alpha[0][1];
   assign alpha_next[0] = survivor(alpha_difference, 12'(forward_info),
-                                  alpha[0] + 10'(forward_both), alpha[1] + 10'(forward_code));
+                                  alpha[0][0] + 10'(forward_both), alpha[0][1] + 10'(forward_code));
   assign alpha_next[1] = survivor(alpha_difference, -12'(forward_info),
-                                  alpha[0], alpha[1] + 10'(forward_info));
+                                  alpha[0][0], alpha[0][1] + 10'(forward_info));
 
+  // Rotate the ranges through the recursion, so that each range keeps a single-cycle loop while the
+  // ranges take turns.
   always_ff @(posedge clk) begin
-    if (alpha_load) begin
-      alpha[0] <= alpha_start[0];
-      alpha[1] <= alpha_start[1];
-    end else if (forward_enable) begin
-      alpha[0] <= alpha_next[0];
-      alpha[1] <= alpha_next[1];
+    for (int state = 0; state < 2; state++) begin
+      if (alpha_load) begin
+        for (int range = 0; range < RANGES; range++) begin
+          alpha[range][state] <= start_metric[range][state];
+        end
+      end else if (forward_enable) begin
+        for (int range = 0; range < RANGES - 1; range++) begin
+          alpha[range][state] <= alpha[range+1][state];
+        end
+        alpha[RANGES-1][state] <= alpha_next[state];
+      end
     end
   end
 
-  assign alpha_end[0] = alpha[0];
-  assign alpha_end[1] = alpha[1];
+  // Unpack the start and end metrics
+  for (genvar range = 0; range < RANGES; range++) begin : g_range
+    for (genvar state = 0; state < 2; state++) begin : g_state
+      assign start_metric[range][state] = alpha_start[range][state];
+      assign alpha_end[range][state] = alpha[range][state];
+    end
+  end
 
   // Write relative alphas
   always_ff @(posedge clk) begin
     if (forward_enable) begin
-      alpha_buffer[alpha_slot] <= alpha[1] - alpha[0];
+      alpha_buffer[alpha_half][alpha_slot] <= alpha[0][1] - alpha[0][0];
     end
   end
 
   // Read each slot in the cycle that the forward recursion rewrites it, so that one buffer serves
   // both recursions.
-  assign stored_input = input_buffer[input_slot];
+  assign stored_input = input_buffer[input_half][input_slot];
   assign stored_info = stored_input[7+CODE_WIDTH:CODE_WIDTH];
   assign stored_code = stored_input[CODE_WIDTH-1:0];
 
@@ -158,28 +175,34 @@ module tdec_siso_accumulator_window #(
   // Select the backward start
   always_comb begin
     if (beta_edge) begin
-      beta_start = edge_in;
+      beta_start = edge_in[input_half];
     end else if (zero_start) begin
       beta_start = '0;
     end else begin
-      beta_start = boundary[beta_index];
+      beta_start = boundary[input_half][beta_index];
     end
   end
 
-  // Run the backward recursion
-  assign beta_difference = beta[0] - beta[1];
+  // Run the backward recursion on the range in beta[0]
+  assign beta_difference = beta[0][0] - beta[0][1];
   assign beta_next[0] = survivor(beta_difference, 12'(backward_both),
-                                 beta[0] + 10'(backward_both), beta[1]);
+                                 beta[0][0] + 10'(backward_both), beta[0][1]);
   assign beta_next[1] = survivor(beta_difference, 12'(backward_cross),
-                                 beta[0] + 10'(backward_code), beta[1] + 10'(backward_info));
+                                 beta[0][0] + 10'(backward_code), beta[0][1] + 10'(backward_info));
 
+  // Rotate the ranges, loading the start of the range that enters next
   always_ff @(posedge clk) begin
+    for (int state = 0; state < 2; state++) begin
+      if (backward_enable) begin
+        for (int range = 0; range < RANGES - 1; range++) begin
+          beta[range][state] <= beta[range+1][state];
+        end
+        beta[RANGES-1][state] <= beta_next[state];
+      end
+    end
     if (beta_load) begin
-      beta[0] <= '0;
-      beta[1] <= beta_start;
-    end else if (backward_enable) begin
-      beta[0] <= beta_next[0];
-      beta[1] <= beta_next[1];
+      beta[0][0] <= '0;
+      beta[0][1] <= beta_start;
     end
   end
 
@@ -195,16 +218,20 @@ module tdec_siso_accumulator_window #(
   // gives the same outputs and the same later starts.
   always_ff @(posedge clk) begin
     if (boundary_write) begin
-      boundary[boundary_index] <= beta_last[1] - beta_last[0];
+      boundary[boundary_half][boundary_index] <= beta_last[1] - beta_last[0];
     end
   end
 
-  assign edge_out = boundary[0];
+  always_comb begin
+    for (int range = 0; range < RANGES; range++) begin
+      edge_out[range] = boundary[range][0];
+    end
+  end
 
   // Take relative metrics
   always_ff @(posedge clk) begin
-    alpha_relative <= alpha_buffer[alpha_slot];
-    beta_relative <= beta[1] - beta[0];
+    alpha_relative <= alpha_buffer[alpha_half][alpha_slot];
+    beta_relative <= beta[0][1] - beta[0][0];
     output_info <= backward_info;
     output_code <= backward_code;
   end

@@ -3,6 +3,7 @@
 module tdec_siso_control #(
   parameter int STEPS = 512,
   parameter int OUTPUT_STAGES = 5,
+  parameter int RANGES = 1,
   localparam int STEP_BITS = $clog2(STEPS),
   localparam int INDEX_BITS = $clog2(STEPS / 16)
 ) (
@@ -11,30 +12,37 @@ module tdec_siso_control #(
   input  logic                        pass_start,
   input  logic                        first_pass,
   input  logic                        in_valid,
+  input  logic                        in_half,
 
   output logic                        zero_start,
   output logic                        input_write,
   output logic [3:0]                  input_slot,
+  output logic                        input_half,
   output logic                        beta_load,
   output logic                        beta_edge,
   output logic [INDEX_BITS-1:0]       beta_index,
 
   output logic                        forward_enable,
   output logic [3:0]                  alpha_slot,
+  output logic                        alpha_half,
   output logic                        backward_enable,
   output logic                        beta_finish,
   output logic                        boundary_write,
   output logic [INDEX_BITS-1:0]       boundary_index,
+  output logic                        boundary_half,
 
   output logic                        out_valid,
   output logic [STEP_BITS-1:0]        out_step,
+  output logic                        out_half,
   output logic                        pass_done
 );
 
   localparam int SUB_WINDOWS = STEPS / 16;
+  localparam logic LAST_HALF = 1'(RANGES - 1);
 
   logic                 forward_input;
   logic                 draining;
+  logic                 advance;
   logic [STEP_BITS:0]   count;
   logic [STEP_BITS-4:0] count_sub_window;
   logic [3:0]           count_offset;
@@ -45,8 +53,10 @@ module tdec_siso_control #(
   logic [INDEX_BITS-1:0] store_index;
   logic [STEP_BITS-1:0]  backward_step;
   logic [STEP_BITS-1:0]  recursion_step;
+  logic                  recursion_half;
 
   logic [OUTPUT_STAGES-1:0] output_valid;
+  logic [OUTPUT_STAGES-1:0] output_half;
   logic [STEP_BITS-1:0]     output_step [OUTPUT_STAGES];
 
   // Hold the start rule for the pass
@@ -67,7 +77,22 @@ module tdec_siso_control #(
     end
   end
 
+  // Keep alternating the halves while the last sub-window drains
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_half <= 1'b0;
+    end else if (RANGES == 1) begin
+      input_half <= 1'b0;
+    end else if (in_valid) begin
+      input_half <= in_half;
+    end else begin
+      input_half <= !input_half;
+    end
+  end
+
   // Run the count 16 steps past the window to read back the last sub-window
+  assign advance = active && input_half == LAST_HALF;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
@@ -75,7 +100,7 @@ module tdec_siso_control #(
     end else if (pass_start) begin
       count <= '0;
       draining <= 1'b0;
-    end else if (active) begin
+    end else if (advance) begin
       count <= count + 1'b1;
       if (forward_input && count == (STEP_BITS + 1)'(STEPS - 1)) begin
         draining <= 1'b1;
@@ -117,6 +142,7 @@ module tdec_siso_control #(
   // Delay the slot to the recursion stage
   always_ff @(posedge clk) begin
     alpha_slot <= input_slot;
+    alpha_half <= input_half;
     beta_finish <= count_offset == 4'd15;
     store_index <= finish_index;
   end
@@ -132,19 +158,24 @@ module tdec_siso_control #(
 
   always_ff @(posedge clk) begin
     boundary_index <= store_index;
+    boundary_half <= alpha_half;
   end
 
   // Delay the output step
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recursion_step <= '0;
+      recursion_half <= 1'b0;
       output_valid <= '0;
+      output_half <= '0;
       for (int stage = 0; stage < OUTPUT_STAGES; stage++) begin
         output_step[stage] <= '0;
       end
     end else begin
       recursion_step <= backward_step;
+      recursion_half <= input_half;
       output_valid <= {output_valid[OUTPUT_STAGES-2:0], backward_enable};
+      output_half <= {output_half[OUTPUT_STAGES-2:0], recursion_half};
       output_step[0] <= recursion_step;
       for (int stage = 1; stage < OUTPUT_STAGES; stage++) begin
         output_step[stage] <= output_step[stage-1];
@@ -154,13 +185,14 @@ module tdec_siso_control #(
 
   assign out_valid = output_valid[OUTPUT_STAGES-1];
   assign out_step = output_step[OUTPUT_STAGES-1];
+  assign out_half = output_half[OUTPUT_STAGES-1];
 
   // Flag the last output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_done <= 1'b0;
     end else begin
-      pass_done <= out_valid && out_step == STEP_BITS'(STEPS - 16);
+      pass_done <= out_valid && out_step == STEP_BITS'(STEPS - 16) && out_half == LAST_HALF;
     end
   end
 

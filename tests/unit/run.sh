@@ -54,66 +54,85 @@ if [ $status -ne 0 ]; then
 fi
 
 # Lint the arrays
-for array in inner middle outer; do
-  echo "linting tdec_${array}_array"
-  verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module "tdec_${array}_array" \
-    rtl/tdec_siso_control.sv rtl/tdec_siso_scale.sv "$(window_source $array)" "rtl/tdec_${array}_array.sv" \
-    > "$build/lint_$array.log" 2>&1
-  status=$?
-  [ $status -eq 0 ] || tail -20 "$build/lint_$array.log"
-  record "lint $array" $status
+for windows in 4 2; do
+  for array in inner middle outer; do
+    name=${array}_w$windows
+    echo "linting tdec_${array}_array with $windows windows"
+    verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module "tdec_${array}_array" \
+      -GWINDOWS=$windows \
+      rtl/tdec_siso_control.sv rtl/tdec_siso_scale.sv "$(window_source $array)" "rtl/tdec_${array}_array.sv" \
+      > "$build/lint_$name.log" 2>&1
+    status=$?
+    [ $status -eq 0 ] || tail -20 "$build/lint_$name.log"
+    record "lint $array, $windows windows" $status
+  done
 done
 
-# Build and run the benches
-for array in inner middle outer; do
-  bench=tdec_${array}_array_tb
-  echo "building $bench"
-  rm -f "$build/obj/$array/$bench"
-  verilator --binary --timing --timescale 1ns/10ps -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
-    --top-module "$bench" -Mdir "$build/obj/$array" -o "$bench" -Itests/unit \
-    tests/unit/tdec_unit_trace.sv "tests/unit/$bench.sv" \
-    rtl/tdec_siso_control.sv rtl/tdec_siso_scale.sv "$(window_source $array)" "rtl/tdec_${array}_array.sv" \
-    > "$build/build_$array.log" 2>&1
-  status=$?
-  if [ $status -ne 0 ]; then
-    tail -20 "$build/build_$array.log"
-    record "$array bench" 1
-    continue
-  fi
+# Reject a window count that is not built
+echo "elaborating tdec_inner_array with 3 windows, which must fail"
+verilator --lint-only --top-module tdec_inner_array -GWINDOWS=3 \
+  rtl/tdec_siso_control.sv rtl/tdec_siso_scale.sv rtl/tdec_siso_accumulator_window.sv rtl/tdec_inner_array.sv \
+  > "$build/lint_inner_w3.log" 2>&1
+status=$?
+grep -q 'only 2 and 4 are built' "$build/lint_inner_w3.log" && [ $status -ne 0 ]
+record "3 windows rejected" $?
 
-  echo "running $bench"
-  timeout "$limit" "$build/obj/$array/$bench" +traces="$build/traces/$array" 2>&1 \
-    | tee "$build/run_$array.log" \
-    | grep -E '^(pass|PASS|FAIL|MISMATCH|ERROR)'
-  status=${PIPESTATUS[0]}
-  grep -q '^PASSED' "$build/run_$array.log" || status=1
-  record "$array bench" $status
+# Build and run the benches
+for windows in 4 2; do
+  for array in inner middle outer; do
+    bench=tdec_${array}_array_tb
+    name=${array}_w$windows
+    echo "building $bench with $windows windows"
+    rm -f "$build/obj/$name/$bench"
+    verilator --binary --timing --timescale 1ns/10ps -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+      --top-module "$bench" -GWINDOWS=$windows -Mdir "$build/obj/$name" -o "$bench" -Itests/unit \
+      tests/unit/tdec_unit_trace.sv "tests/unit/$bench.sv" \
+      rtl/tdec_siso_control.sv rtl/tdec_siso_scale.sv "$(window_source $array)" "rtl/tdec_${array}_array.sv" \
+      > "$build/build_$name.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ]; then
+      tail -20 "$build/build_$name.log"
+      record "$array bench, $windows windows" 1
+      continue
+    fi
+
+    echo "running $bench with $windows windows"
+    timeout "$limit" "$build/obj/$name/$bench" +traces="$build/traces/$array" 2>&1 \
+      | tee "$build/run_$name.log" \
+      | grep -E '^(pass|PASS|FAIL|MISMATCH|ERROR)'
+    status=${PIPESTATUS[0]}
+    grep -q '^PASSED' "$build/run_$name.log" || status=1
+    record "$array bench, $windows windows" $status
+  done
 done
 
 # Run the benches with four-state values
-for array in inner middle outer; do
-  bench=tdec_${array}_array_tb
-  echo "running $bench in Icarus"
-  mkdir -p "$build/icarus"
-  if ! iverilog -g2012 -I tests/unit -s "$bench" -o "$build/icarus/$array.vvp" \
-    tests/unit/tdec_unit_trace.sv "tests/unit/$bench.sv" \
-    rtl/tdec_siso_control.sv rtl/tdec_siso_scale.sv "$(window_source $array)" "rtl/tdec_${array}_array.sv" \
-    > "$build/icarus_build_$array.log" 2>&1; then
-    tail -20 "$build/icarus_build_$array.log"
-    record "$array four-state bench" 1
-    continue
-  fi
-  timeout "$limit" vvp -n "$build/icarus/$array.vvp" +traces="$build/traces/$array" \
-    > "$build/icarus_run_$array.log" 2>&1
-  status=$?
-  grep -E '^(PASS|FAIL|MISMATCH|ERROR)' "$build/icarus_run_$array.log"
-  grep -q '^PASSED' "$build/icarus_run_$array.log" || status=1
-  record "$array four-state bench" $status
+for windows in 4 2; do
+  for array in inner middle outer; do
+    bench=tdec_${array}_array_tb
+    name=${array}_w$windows
+    echo "running $bench in Icarus with $windows windows"
+    mkdir -p "$build/icarus"
+    if ! iverilog -g2012 -I tests/unit -s "$bench" -P "$bench.WINDOWS=$windows" -o "$build/icarus/$name.vvp" \
+      tests/unit/tdec_unit_trace.sv "tests/unit/$bench.sv" \
+      rtl/tdec_siso_control.sv rtl/tdec_siso_scale.sv "$(window_source $array)" "rtl/tdec_${array}_array.sv" \
+      > "$build/icarus_build_$name.log" 2>&1; then
+      tail -20 "$build/icarus_build_$name.log"
+      record "$array four-state bench, $windows windows" 1
+      continue
+    fi
+    timeout "$limit" vvp -n "$build/icarus/$name.vvp" +traces="$build/traces/$array" \
+      > "$build/icarus_run_$name.log" 2>&1
+    status=$?
+    grep -E '^(PASS|FAIL|MISMATCH|ERROR)' "$build/icarus_run_$name.log"
+    grep -q '^PASSED' "$build/icarus_run_$name.log" || status=1
+    record "$array four-state bench, $windows windows" $status
+  done
 done
 
 # Corrupt the outer traces, which the bench must reject
 bad=$build/traces/outer_bad
-bench=$build/obj/outer/tdec_outer_array_tb
+bench=$build/obj/outer_w2/tdec_outer_array_tb
 if [ -x "$bench" ]; then
   echo "running the outer bench on a malformed trace line"
   rm -rf "$bad"

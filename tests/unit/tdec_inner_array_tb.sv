@@ -8,70 +8,91 @@ module tdec_inner_array_tb;
   import tdec_unit_trace::*;
 
   localparam int STEPS = 512;
-  localparam int WINDOWS = 4;
+  parameter int WINDOWS = 4;
+  localparam int RANGES = 4;
+  localparam int HALVES = RANGES / WINDOWS;
   localparam int INPUT_DIGITS = 16;
   localparam int OUTPUT_DIGITS = 8;
   localparam int REPORT_LIMIT = 10;
 
-  logic                   clk = 1'b0;
-  logic                   rst_n = 1'b0;
-  logic                   pass_start = 1'b0;
-  logic                   first_pass = 1'b0;
-  logic                   in_valid = 1'b0;
-  logic [3:0][5:0]        in_llr = '0;
-  logic [3:0][7:0]        in_apri = '0;
-  logic                   out_valid;
-  logic [8:0]             out_step;
-  logic [3:0][7:0]        out_ext;
-  logic                   pass_done;
+  logic                     clk = 1'b0;
+  logic                     rst_n = 1'b0;
+  logic                     pass_start = 1'b0;
+  logic                     first_pass = 1'b0;
+  logic                     in_valid = 1'b0;
+  logic                     in_half = 1'b0;
+  logic [WINDOWS-1:0][5:0]  in_llr = '0;
+  logic [WINDOWS-1:0][7:0]  in_apri = '0;
+  logic                     out_valid;
+  logic                     out_half;
+  logic [8:0]               out_step;
+  logic [WINDOWS-1:0][7:0]  out_ext;
+  logic                     pass_done;
 
-  trace_line_t            flags [$];
-  trace_line_t            inputs [$];
-  trace_line_t            outputs [$];
-  int                     faults = 0;
-  int                     mismatches = 0;
-  int                     checked = 0;
-  int                     current = 0;
-  int                     seen [STEPS];
+  trace_line_t              flags [$];
+  trace_line_t              inputs [$];
+  trace_line_t              outputs [$];
+  int                       faults = 0;
+  int                       mismatches = 0;
+  int                       checked = 0;
+  int                       current = 0;
+  int                       seen [STEPS][2];
+  logic                     previous_valid = 1'b0;
+  logic                     previous_half = 1'b0;
+  int                       previous_step = 0;
 
   always #0.5 clk = ~clk;
 
 `include "tdec_unit_load.svh"
 
-  tdec_inner_array u_dut (
+  tdec_inner_array #(
+    .WINDOWS (WINDOWS)
+  ) u_dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .pass_start (pass_start),
     .first_pass (first_pass),
     .in_valid   (in_valid),
+    .in_half    (in_half),
     .in_llr     (in_llr),
     .in_apri    (in_apri),
     .out_valid  (out_valid),
     .out_step   (out_step),
+    .out_half   (out_half),
     .out_ext    (out_ext),
     .pass_done  (pass_done)
   );
 
   // Check every output step
   always @(posedge clk) begin
-    if (rst_n && (^{out_valid, out_step, pass_done}) === 1'bx) begin
+    if (rst_n && (^{out_valid, out_step, out_half, pass_done}) === 1'bx) begin
       $display("ERROR: unknown control output after reset");
       faults++;
     end
+    if (out_valid && out_half && !(previous_valid && !previous_half && previous_step == int'(out_step))) begin
+      $display("ERROR: pass %0d step %0d: the second half does not follow the first", current, out_step);
+      faults++;
+    end
+    previous_valid = out_valid;
+    previous_half = out_half;
+    previous_step = int'(out_step);
+
     if (out_valid) begin
       trace_line_t expected;
       int line;
       line = current * STEPS + int'(out_step);
       expected = outputs[line];
-      seen[out_step]++;
+      seen[out_step][out_half]++;
       for (int window = 0; window < WINDOWS; window++) begin
         logic [7:0] extrinsic;
-        extrinsic = expected[(WINDOWS - 1 - window) * 8 +: 8];
+        int range;
+        range = window + WINDOWS * int'(out_half);
+        extrinsic = expected[(RANGES - 1 - range) * 8 +: 8];
         checked++;
         if (out_ext[window] !== extrinsic) begin
           mismatches++;
           if (mismatches <= REPORT_LIMIT) begin
-            $display("MISMATCH pass %0d window %0d step %0d: extrinsic %0d, expected %0d", current, window,
+            $display("MISMATCH pass %0d range %0d step %0d: extrinsic %0d, expected %0d", current, range,
                      out_step, $signed(out_ext[window]), $signed(extrinsic));
           end
         end
@@ -115,8 +136,8 @@ module tdec_inner_array_tb;
     reference_latency = -1;
     for (int pass = 0; pass < passes; pass++) begin
       current = pass;
-      foreach (seen[step]) begin
-        seen[step] = 0;
+      foreach (seen[step, half]) begin
+        seen[step][half] = 0;
       end
 
       // Start the pass after a short gap
@@ -133,19 +154,25 @@ module tdec_inner_array_tb;
       for (int step = 0; step < STEPS; step++) begin
         trace_line_t line;
         line = inputs[pass * STEPS + step];
-        in_valid = 1'b1;
-        for (int window = 0; window < WINDOWS; window++) begin
-          in_apri[window] = line[(WINDOWS - 1 - window) * 16 + 8 +: 8];
-          in_llr[window] = line[(WINDOWS - 1 - window) * 16 +: 6];
+        for (int half = 0; half < HALVES; half++) begin
+          in_valid = 1'b1;
+          in_half = 1'(half);
+          for (int window = 0; window < WINDOWS; window++) begin
+            int range;
+            range = window + WINDOWS * half;
+            in_apri[window] = line[(RANGES - 1 - range) * 16 + 8 +: 8];
+            in_llr[window] = line[(RANGES - 1 - range) * 16 +: 6];
+          end
+          @(negedge clk);
         end
-        @(negedge clk);
       end
       in_valid = 1'b0;
+      in_half = 1'b0;
       in_apri = {$random, $random};
       in_llr = $random;
 
       // Wait for the end of the pass
-      while (!pass_done && latency < 4 * STEPS) begin
+      while (!pass_done && latency < 4 * STEPS * HALVES) begin
         @(negedge clk);
         latency++;
       end
@@ -162,8 +189,8 @@ module tdec_inner_array_tb;
       end
 
       missing = 0;
-      foreach (seen[step]) begin
-        if (seen[step] != 1) begin
+      foreach (seen[step, half]) begin
+        if (seen[step][half] != (half < HALVES ? 1 : 0)) begin
           missing++;
         end
       end
@@ -175,7 +202,7 @@ module tdec_inner_array_tb;
                pass, flag[0] ? "first" : "later", checked, mismatches, latency);
     end
 
-    if (faults != 0 || mismatches != 0 || checked != passes * STEPS * WINDOWS) begin
+    if (faults != 0 || mismatches != 0 || checked != passes * STEPS * RANGES) begin
       $display("FAILED: %0d faults, %0d mismatches, %0d outputs checked", faults, mismatches, checked);
       $fatal(1);
     end
