@@ -15,6 +15,7 @@
   "rtl/tdec_qpp.sv",
   "rtl/tdec_regs.sv",
   "rtl/tdec_reorder.sv",
+  "rtl/tdec_row_gather.sv",
   "rtl/tdec_seq.sv",
   "rtl/tdec_siso_accumulator_window.sv",
   "rtl/tdec_siso_control.sv",
@@ -68,7 +69,8 @@
    "+test=reset_core +clears=2",
    "+test=reset_axil +clears=1",
    "+test=reset_axil +clears=2"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/tdec_model.py",

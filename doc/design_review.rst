@@ -54,10 +54,12 @@ column names the test or run in this repository that covers the finding.
      - With two windows, whole-row writes clobber half of each pass's
        extrinsics.
      - medium
-     - Each two-window datapath would serve two ranges on alternate cycles.
-     - Not applicable: the design is built with four windows (see the
-       specification, section "Size"). The two-window datapath is not built,
-       and the top fails to elaborate with any other window count.
+     - Each two-window datapath serves ranges w and w + 2 on alternate
+       cycles. A row gather holds the first two lanes for one cycle, so every
+       row is written once with all four lanes.
+     - Every bench run at ``WINDOWS = 2`` decodes against the model, and the
+       SISO unit tests (``tests/unit/run.sh``) run every array at both window
+       counts.
    * - 5
      - Synchronous resets never reach flops behind a closed clock gate, so
        ``m_axis_tvalid`` can power up high.

@@ -132,12 +132,16 @@ Timing
 ===================== =========================================================== ===========
 figure                definition                                                  bound
 ===================== =========================================================== ===========
-frame time            cycles between the starts of consecutive frames under        11,500
+frame time            cycles between the starts of consecutive frames under        23,000
                       back-to-back input with the output always ready
-latency               cycles from a frame's last stored beat to its first output  11,600
+latency               cycles from a frame's last stored beat to its first output  23,200
                       beat, when the last beat arrives with no frame being
                       decoded or waiting and the output ready
 ===================== =========================================================== ===========
+
+The bounds are those of the two-window build (``WINDOWS = 2``), which the
+requirements set at twice the four-window figures of 11,500 and 11,600
+cycles.
 
 The latency is the same for every frame, including frames with framing
 errors. A frame that arrives while another is being decoded waits for it, so
@@ -160,7 +164,7 @@ zero, writes to them are ignored, and every response is OKAY.
 address name               type  contents
 ======= ================== ===== =================================================
 0x00    ``ID``             RO    0x54444543
-0x04    ``CONFIG``         RO    bits 7:0 windows per array (4), bits 15:8
+0x04    ``CONFIG``         RO    bits 7:0 window datapaths per array (2), bits 15:8
                                  iterations (6), bits 31:16 frame bits (1024)
 0x08    ``STATUS``         RO    bit 0 busy, bit 1 buffer 0 holds a frame, bit 2
                                  buffer 1 holds a frame, bit 3 decoding, bit 4
@@ -190,11 +194,13 @@ the port's input budget and output budget in separate cycles, because both
 together exceed the ``axil_clk`` period.
 
 The slave leaves the core reset at the first ``clk`` edge that samples
-``rst_n`` high. From then on it accepts transfers as above, so an access that
-is offered in the first ``axil_clk`` cycle after that edge is accepted at the
-end of that cycle (a read) or of the next one (a write). Because
-``axil_rst_n`` acts directly on the ready and valid outputs, they are low for
-the whole of a register reset, including its first cycle.
+``rst_n`` high, and it accepts no transfer at that edge. The write ready still
+sees the valids at every ``axil_clk`` edge during a core reset. So a read or
+a write that is offered while the core is in reset, and held, is accepted at
+the first ``axil_clk`` edge after the one that ends the reset. An access
+offered after that follows the rules above. Because ``axil_rst_n`` acts
+directly on the ready and valid outputs, they are low for the whole of a
+register reset, including its first cycle.
 
 Where requests meet:
 

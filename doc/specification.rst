@@ -17,9 +17,18 @@ Architecture
 
 The decoder holds three soft-input soft-output (SISO) arrays, one for each
 trellis of the code. Only one array works at a time, and the other two are
-clock-gated. Each array has four max-log-MAP windows that run in lockstep, one
-trellis step per cycle, and every cycle all four windows address the same SRAM
-row. A four-way permutation network routes the row's lanes to the windows.
+clock-gated. Each array splits its trellis into four ranges that run in
+lockstep, and every step all four ranges address the same SRAM row. A
+four-way permutation network routes the row's lanes to the ranges.
+
+The top-level parameter ``WINDOWS`` sets how many max-log-MAP window
+datapaths each array has. The delivered build has ``WINDOWS = 2``: datapath
+d serves range d on even cycles and range d + 2 on odd cycles, so each range
+advances one trellis step every two cycles. The forward and backward metric
+registers and every store exist once per range, and the pipeline registers
+carry the two ranges on alternate cycles. ``WINDOWS = 4`` gives one datapath
+per range and one step per cycle. Both builds produce the same numbers, and
+no other value elaborates. The choice of two is explained under "Size".
 
 =========================== =============================== ===========================================
 unit                        modules                         function
@@ -108,15 +117,23 @@ produced in the array's previous pass, or the current pass's window-edge beta
 for the last sub-window. The extrinsic sum, maximum, subtraction, scaling and
 saturation are pipelined after the backward add-compare-select.
 
-Stored state per array:
+The alpha buffers and the carried boundary betas hold each metric minus the
+metric of state 0, as 10-bit wrap-around values. Every output uses only
+relative metrics, and a start that is shifted by the same constant in every
+state gives the same outputs and the same later starts, so the stored state
+shrinks without changing any result. The end alpha of a range stays in its
+forward metric register, which the next range loads at the start of the
+array's next pass.
 
-====== ============================== ============================== ===========
-array  boundary metrics               sub-window buffers             flops
-====== ============================== ============================== ===========
-inner  4 x 32 boundaries x 20 bits    4 x 16 x (14 + 20) bits        4,736
-middle 4 x 32 boundaries x 20 bits    4 x 16 x (16 + 20) bits        4,864
-outer  4 x 16 boundaries x 40 bits    4 x 16 x (16 + 40) bits        6,144
-====== ============================== ============================== ===========
+Size
+----
+
+The first synthesis at four windows gave 78,960 cells, 89% of them in the
+three arrays (run record r01). The stores are the same at either window count,
+while two windows halve the add-compare-select and extrinsic datapaths. Two
+windows bring the placed design nearest the planned 48,000 cells, so the
+design is built with ``WINDOWS = 2``. The frame time and latency double, which
+the requirements accept for two windows.
 
 Schedule and cycle budget
 -------------------------
@@ -124,23 +141,27 @@ Schedule and cycle budget
 A frame takes 23 passes. Each pass starts after the previous pass has written
 its last extrinsic. A pass costs its steps plus a fixed overhead: the read
 pipeline, the last backward sub-window, the extrinsic pipeline, the write
-pipeline and the handover.
+pipeline and the handover. At two windows every step takes two cycles, one
+for each half of the ranges, and the last backward sub-window takes 32 cycles.
 
-========================================================== ===============
-item                                                       cycles
-========================================================== ===============
-steps, iterations 1 to 5 (512 + 512 + 256 + 512 each)      8,960
-steps, iteration 6 (512 + 512 + 256)                       1,280
-pass overhead, 23 passes at no more than 40 each           920
-frame decode, planned                                      11,160
-throughput bound                                           11,500
-last input beat to first pass, last decision to output     16
-latency, planned (bound 11,600)                            11,176
-========================================================== ===============
+========================================================== ============ ============
+item                                                       4 windows    2 windows
+========================================================== ============ ============
+step cycles, iterations 1 to 5 (512 + 512 + 256 + 512)     8,960        17,920
+step cycles, iteration 6 (512 + 512 + 256)                 1,280        2,560
+pass overhead, 23 passes                                   about 650    about 1,010
+frame time, measured                                       10,886       21,494
+throughput bound                                           11,500       23,000
+latency, measured                                          10,890       21,498
+latency bound                                              11,600       23,200
+========================================================== ============ ============
 
-Every pipeline stage added to a pass adds 23 cycles to the frame, so a stage
-is added only where a placed path needs it. The measured frame time and
-latency are given in the run records.
+The measured figures come from the bench's ``test=workload`` run at commit
+b8cebb1. The first pass starts three cycles after the frame's last stored
+beat, and the first output beat follows the last decision by one cycle.
+
+Every pipeline stage added to a pass adds 23 steps' worth of overhead to the
+frame, so a stage is added only where a placed path needs it.
 
 The disagreement count compares the iteration-5 and iteration-6 decisions. The
 reorder buffer is written in the iteration-5 outer pass, and in the

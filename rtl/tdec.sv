@@ -771,7 +771,9 @@ module tdec #(
     .last_status     (last_status)
   );
 
-  tdec_regs u_regs (
+  tdec_regs #(
+    .WINDOWS (WINDOWS)
+  ) u_regs (
     .axil_clk        (axil_clk),
     .axil_rst_n      (axil_rst_n),
     .core_running    (core_running),

@@ -1,6 +1,8 @@
 // AXI4-Lite register block
 
-module tdec_regs (
+module tdec_regs #(
+  parameter int WINDOWS = 2
+) (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
   input  logic        core_running,
@@ -33,7 +35,7 @@ module tdec_regs (
 );
 
   localparam logic [31:0] IDENTITY = 32'h5444_4543;
-  localparam logic [31:0] CONFIGURATION = {16'd1024, 8'd6, 8'd4};
+  localparam logic [31:0] CONFIGURATION = {16'd1024, 8'd6, 8'(WINDOWS)};
 
   logic        write_ready;
   logic        write_accept;
