@@ -68,7 +68,8 @@ While ``rst_n`` is low:
   being decoded or being output. Its remaining output beats are never sent.
 * The counters and ``LAST_STATUS`` are cleared.
 * The AXI4-Lite slave accepts no new transaction (``s_axil_awready``,
-  ``s_axil_wready`` and ``s_axil_arready`` are low). A response that is
+  ``s_axil_wready`` and ``s_axil_arready`` are low) from the first
+  ``axil_clk`` edge of the reset on (see "Registers"). A response that is
   already pending is still given.
 
 While ``axil_rst_n`` is low, every AXI4-Lite ready and valid output is low and
@@ -193,14 +194,20 @@ are first seen high together with no write response pending.
 the port's input budget and output budget in separate cycles, because both
 together exceed the ``axil_clk`` period.
 
-The slave leaves the core reset at the first ``clk`` edge that samples
-``rst_n`` high, and it accepts no transfer at that edge. The write ready still
-sees the valids at every ``axil_clk`` edge during a core reset. So a read or
-a write that is offered while the core is in reset, and held, is accepted at
-the first ``axil_clk`` edge after the one that ends the reset. An access
-offered after that follows the rules above. Because ``axil_rst_n`` acts
-directly on the ready and valid outputs, they are low for the whole of a
-register reset, including its first cycle.
+The slave follows ``rst_n`` through a flop on ``axil_clk``, because its
+ready outputs must come from ``axil_clk`` flops to meet the port budgets. It
+stops accepting transfers at the first ``axil_clk`` edge that samples
+``rst_n`` low and accepts none at the edge that first samples it high again.
+A transfer can therefore still be accepted at an ``axil_clk`` edge that falls
+in the first ``clk`` cycle of a core reset. A clear accepted there reaches
+counters that the reset clears anyway, so its outcome is the same.
+
+The write ready still sees the valids at every ``axil_clk`` edge during a
+core reset. So a read or a write that is offered while the core is in reset,
+and held, is accepted at the first ``axil_clk`` edge after the one that ends
+the reset. An access offered after that follows the rules above. Because
+``axil_rst_n`` acts directly on the ready and valid outputs, they are low for
+the whole of a register reset, including its first cycle.
 
 Where requests meet:
 

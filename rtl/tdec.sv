@@ -174,7 +174,6 @@ module tdec #(
   // Reorder, counters and registers
   logic            output_busy;
   logic            last_accept;
-  logic            core_running;
   logic            clear_request;
   logic [31:0]     frames_in;
   logic [31:0]     frames_out;
@@ -758,7 +757,6 @@ module tdec #(
   tdec_counters u_counters (
     .clk             (clk),
     .rst_n           (rst_n),
-    .running         (core_running),
     .clear_request   (clear_request),
     .frame_stored    (stored),
     .frame_error     (stored_error),
@@ -776,7 +774,7 @@ module tdec #(
   ) u_regs (
     .axil_clk        (axil_clk),
     .axil_rst_n      (axil_rst_n),
-    .core_running    (core_running),
+    .core_rst_n      (rst_n),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

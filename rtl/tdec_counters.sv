@@ -3,7 +3,6 @@
 module tdec_counters (
   input  logic        clk,
   input  logic        rst_n,
-  output logic        running,
 
   input  logic        clear_request,
   input  logic        frame_stored,
@@ -20,11 +19,6 @@ module tdec_counters (
 
   logic clear_seen;
   logic clear;
-
-  // Follow the core reset for the register block
-  always_ff @(posedge clk) begin
-    running <= rst_n;
-  end
 
   // Act once on each clear pulse. The follower is never reset, so a reset of
   // either domain alone cannot turn a held or dropped pulse into a new edge.

@@ -5,7 +5,7 @@ module tdec_regs #(
 ) (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
-  input  logic        core_running,
+  input  logic        core_rst_n,
 
   input  logic [7:0]  s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -37,6 +37,7 @@ module tdec_regs #(
   localparam logic [31:0] IDENTITY = 32'h5444_4543;
   localparam logic [31:0] CONFIGURATION = {16'd1024, 8'd6, 8'(WINDOWS)};
 
+  logic        core_running;
   logic        write_ready;
   logic        write_accept;
   logic        write_response;
@@ -53,6 +54,13 @@ module tdec_regs #(
   assign s_axil_rvalid = read_response && axil_rst_n;
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
+
+  // Follow the core reset
+  // The ready outputs must come from axil_clk flops to meet the port budget,
+  // so the core reset is sampled here rather than taken from the core side.
+  always_ff @(posedge axil_clk) begin
+    core_running <= core_rst_n;
+  end
 
   // Accept a write one cycle after address and data are both offered
   assign write_accept = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
