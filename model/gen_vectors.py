@@ -119,6 +119,9 @@ def frame_specs():
         FrameSpec("random_m0p5db", "random frame at Es/N0 -0.5 dB, decisions still changing",
                   random_info(109), es_n0_db=-0.5, noise_seed=1109,
                   checks=(check_channel_errors, check_disagree)),
+        FrameSpec("random_m6db", "random frame at Es/N0 -6 dB, small LLRs and many marginal decisions",
+                  random_info(110), es_n0_db=-6.0, noise_seed=1110,
+                  checks=(check_channel_errors,)),
     ]
 
 

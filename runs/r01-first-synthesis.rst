@@ -35,8 +35,24 @@ The count is 65% above the planned 48,000 cells, and placement adds repair
 buffers. The window datapaths (add-compare-select, extrinsic sums and
 maxima) make up most of the array cells, while the stored metrics and
 buffers are the same at either window count. Two windows per array halve
-the datapaths and keep the stores, which removes an estimated 16,000 to
-18,000 cells and brings the placed design nearer 48,000 cells. The design is
-therefore built with ``WINDOWS = 2``. The frame time and latency then double,
-to about 21,800 cycles, which the requirements accept at two windows
-(bounds of 23,000 and 23,200 cycles).
+the datapaths and keep the stores. The same flow step on the two-window RTL
+(commit b8cebb1) measured:
+
+================================ ============ ============
+unit                             4 windows    2 windows
+================================ ============ ============
+outer array                      34,325       25,824
+middle array                     19,255       14,789
+inner array                      16,587       13,458
+row gathers (6)                  none         276
+rest of the design               8,793        9,054
+total                            78,960       63,401
+flops                            18,155       16,182
+================================ ============ ============
+
+Two windows bring the design 15,559 cells nearer 48,000, so it is built with
+``WINDOWS = 2``. The frame time and latency double, to 21,494 and 21,498
+cycles in the bench, which the requirements accept at two windows (bounds of
+23,000 and 23,200 cycles). The locked limits still carry the four-window
+bounds of 11,500 and 11,600 cycles. They are listed in ``signoff/pending``
+with this reason.

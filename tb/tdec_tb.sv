@@ -21,6 +21,7 @@ module tdec_tb;
   localparam int VECTOR_LONG = 6;
   localparam int VECTOR_ONE = 7;
   localparam int VECTOR_LOW_SNR = 8;
+  localparam int VECTOR_WEAK = 9;
   localparam int VECTORS_NEEDED = 9;
 
   // Register map
@@ -1020,9 +1021,9 @@ module tdec_tb;
 
   // Runs
   task automatic run_workload();
-    int sent [6];
-    int vectors [6] = '{VECTOR_RANDOM, VECTOR_RANDOM_ERRORS, VECTOR_ONE, VECTOR_ZERO, VECTOR_NOISELESS,
-                        VECTOR_NOISELESS_WEAK};
+    int sent [7];
+    int vectors [7] = '{VECTOR_RANDOM, VECTOR_RANDOM_ERRORS, VECTOR_ONE, VECTOR_ZERO, VECTOR_NOISELESS,
+                        VECTOR_NOISELESS_WEAK, VECTOR_WEAK};
     longint interval;
     longint steady;
     longint start_to_output;
