@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one flow run. Slack is in ps, at the slow corner for setup and
+the fast corner for hold; placement figures use placement parasitics and
+ideal clocks. Area is the standard-cell area in um2.
+
+===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
+run   commit   windows stage        WNS       TNS          hold    overflow   DRC   cells    area
+===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
+r01   4448dc9  4       synthesis    none      none         none    none       none  78,960   11,272
+r01   b8cebb1  2       synthesis    none      none         none    none       none  63,401   9,172
+r02a  4448dc9  4       placement    -338.0    -348,401.6   -10.1   not run    none  77,591   not kept
+r02   3234e08  2       placement    +39.8     0.0          -10.9   not run    none  61,314   10,350
+===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
+
+Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``.
