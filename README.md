@@ -11,19 +11,29 @@ output and an AXI4-Lite register block.
 The documents are in `doc/`: the specification, the decoding algorithm, the
 interface (ports, registers and their behaviour) and the design review table.
 
+![Placed layout coloured by unit: inner array light blue, middle green, outer orange, macros dark blue](runs/tdec_placed.png)
+
 ## Status
 
-The design is not signed off. The figures below name the run that gave them.
+The design is not signed off. It has been taken through placement; clock
+tree, routing and the sign-off run follow. Each figure names the run that
+gave it (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 1.0 ns | placement in progress | |
-| frame time | 11,500 cycles | 10,886 cycles at four windows | bench `test=workload` |
-| latency, decoder free | 11,600 cycles | 10,890 cycles at four windows | bench `test=workload` |
+| core clock, slow corner, placed | 1.0 ns, WNS no worse than -50 ps at placement | WNS +39.8 ps, TNS 0 | r02, commit 3234e08 |
+| frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 5b7ffcc |
+| latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 5b7ffcc |
+| placed cells | about 48,000 | 61,314 | r02 |
+| outline | about 1.6:1, 53% starting utilization | 209.7 x 131.2 um core, 52.9% | r02 |
+| SLVT share | at most 35% of cells | 16.2% | r02 |
+| bench | every run passes against the model | 10 of 10 runs | `signoff --only bench`, commit 5b7ffcc |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants`, commit 5b7ffcc |
+| coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit 3234e08 |
 
-## Layout
-
-The layout picture and the worst paths of the latest placement are in `runs/`.
+The locked limits carry the four-window bounds of 11,500 and 11,600 cycles.
+The design is built with two windows (specification, section "Size"), and
+`signoff/pending` lists both goals with that reason.
 
 ## Running
 
