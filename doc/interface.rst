@@ -122,6 +122,12 @@ tuser bits  field         meaning
 15:14                     zero
 =========== ============= ==========================================================
 
+The reorder buffer shifts one decision out per cycle, so the beats of a frame
+are paced. Beat 0 is presented within 16 cycles of the frame's last decision,
+and each later beat 33 cycles after the one before it while
+``m_axis_tready`` is high. ``m_axis_tvalid`` is low between beats, and the
+last beat comes 1,023 cycles after the first.
+
 The stream follows the AXI4-Stream rules. Once ``m_axis_tvalid`` is high, it
 and the data stay unchanged until the beat is accepted. While the output is
 stalled, decoding of the next frame goes on until it reaches its iteration-5
