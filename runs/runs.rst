@@ -15,3 +15,13 @@ r02   3234e08  2       placement    +39.8     0.0          -10.9   not run    no
 ===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ea31183 with an empty home folder
+passed in 33 minutes at 8 threads: model tests 13 passed, 0 failed;
+``signoff`` lock, design, bench and mutants passed (mutants 328 s); the flow
+through placement, its checks, the flipped-macro case (rejected as it must
+be) and ``signoff --early`` (SIGNOFF PARTIAL, lock, placement, exceptions,
+constrained and sdc passed).
