@@ -68,6 +68,6 @@ macros connect through a grid on M4 and M5. Signals use M1 to M7.
 
 The static IR-drop analysis takes the chip's bumps to lie over the block on a
 50 um pitch for each rail, each a 16 um pad that feeds the M9 straps under it,
-and 3 mW for each SRAM macro. The block's share of the drop must stay within 3% of
-the supply per rail; no IR-drop run has been made yet. Drop in the chip's own grid
-comes on top of it.
+and 3 mW for each SRAM macro. The block's share of the drop must stay within
+3% of the supply per rail, and drop in the chip's own grid comes on top of it.
+No IR-drop run has been made yet.
