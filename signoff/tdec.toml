@@ -1,6 +1,6 @@
 # tdec sign-off configuration
 
-include = "signoff/tdec.limits.toml"
+include = ["signoff/tdec.limits.toml", "signoff/tdec.power.toml"]
 design = "design.json"
 
 [files]
