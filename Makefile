@@ -13,6 +13,9 @@ help:
 	@echo "  floorplan       outline, scan swap, macros, taps and power grid"
 	@echo "  place           global and detailed placement with scan chains"
 	@echo "  cts             clock tree with slow and fast repair"
+	@echo "  grt             global route"
+	@echo "  route           global and detailed route"
+	@echo "  finish          final report and GDS"
 	@echo "  check-placed    flow checks on the placed design"
 	@echo "  check-floorplan floorplan and scan targets on the placed design"
 	@echo "  early           signoff --early on the placed design"
@@ -44,8 +47,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts
-synth floorplan place cts:
+.PHONY: synth floorplan place cts grt route finish
+synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
 # Checks run in the flow's own environment, with its libraries and settings
@@ -117,3 +120,152 @@ ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory ci-flow
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# Checks that signoff does not make. Each prints PASS or FAIL with its figure,
+# and each has an -fails target that passes only when the check rejects a
+# deliberately bad input.
+
+OWN_CORES ?= 3
+OWN_DIR := build/own
+OWN_CASES := $(OWN_DIR)/cases
+OWN_LOGS := $(CURDIR)/$(OWN_DIR)/logs
+OWN_STAGES := 3_place 4_cts 5_route 6_final
+OWN_LATEST = $(lastword $(wildcard $(OWN_STAGES:%=$(FLOW_RESULTS)/%.odb)))
+
+OWN_SCAN_ODB ?= $(OWN_LATEST)
+OWN_RESET_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+OWN_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
+OWN_TREE_STAGES := 4_cts 5_route 6_final
+OWN_CTS_ODB ?= $(lastword $(wildcard $(OWN_TREE_STAGES:%=$(FLOW_RESULTS)/%.odb)))
+OWN_ROUTED_ODB ?= $(OWN_LATEST)
+OWN_POWER_ODB ?= $(OWN_LATEST)
+OWN_CHAINS ?= $(FLOW_WORK)/reports/asap7/tdec/base/scan_chains.txt
+
+# Tcl checks run in the flow's environment, with its libraries and corners
+OWN_ORFS = $(ORFS) run NUM_CORES=$(OWN_CORES) LOG_DIR=$(OWN_LOGS)
+
+.PHONY: own own-fails
+own:
+	@failed=""; \
+	for check in scan reset utilization clock-tree fanout slvt power clones; do \
+		$(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
+	echo "Own checks passed"
+
+own-fails:
+	@failed=""; \
+	for check in scan reset utilization clock-tree fanout slvt power clones; do \
+		$(MAKE) --no-print-directory own-$$check-fails || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Bad inputs passed by:$$failed"; exit 1; fi; \
+	echo "Every own check rejected its bad input"
+
+# Run a check that must fail, and look for its reason in the log
+# (1: command, 2: log, 3: expected FAIL text)
+define own_must_fail
+	@mkdir -p $(OWN_LOGS)
+	@if $(1) > $(2) 2>&1; then \
+		echo "FAIL: the check passed a bad input, see $(2)"; exit 1; \
+	fi
+	@if grep -q -- "$(3)" $(2); then \
+		echo "PASS: the check rejected the bad input ($(3))"; \
+	else \
+		tail -5 $(2); echo "FAIL: the check failed, but not with '$(3)', see $(2)"; exit 1; \
+	fi
+endef
+
+# Scan shift through every chain of the placed or later netlist
+.PHONY: own-scan own-scan-fails
+own-scan:
+	@mkdir -p $(OWN_LOGS)
+	python3 scripts/own/scan_shift.py $(OWN_SCAN_ODB) $(OWN_CHAINS) | tee $(OWN_LOGS)/scan_shift.log
+
+own-scan-fails:
+	@mkdir -p $(OWN_CASES)
+	printf 'read_db %s\nwrite_verilog %s\n' $(OWN_SCAN_ODB) $(OWN_CASES)/scan_source.v > $(OWN_CASES)/write_netlist.tcl
+	openroad -no_init -no_splash -exit $(OWN_CASES)/write_netlist.tcl
+	python3 scripts/own/bad_netlist.py swap-scan $(OWN_CASES)/scan_source.v $(OWN_CASES)/scan_swapped.v --chains $(OWN_CHAINS)
+	$(call own_must_fail,python3 scripts/own/scan_shift.py $(OWN_CASES)/scan_swapped.v $(OWN_CHAINS),$(OWN_LOGS)/scan_shift_swapped.log,FAIL: scan_shift: 1 of 16 chains)
+
+# No control output unknown after reset, on the synthesized netlist
+.PHONY: own-reset own-reset-fails
+own-reset:
+	@mkdir -p $(OWN_LOGS)
+	python3 scripts/own/reset_x.py $(OWN_RESET_NETLIST) | tee $(OWN_LOGS)/reset_x.log
+
+own-reset-fails:
+	python3 scripts/own/bad_netlist.py drop-reset $(OWN_RESET_NETLIST) $(OWN_CASES)/reset_dropped.v --port m_axis_tvalid
+	$(call own_must_fail,python3 scripts/own/reset_x.py $(OWN_CASES)/reset_dropped.v,$(OWN_LOGS)/reset_x_dropped.log,m_axis_tvalid is x)
+
+# Starting utilization after the scan swap
+.PHONY: own-utilization own-utilization-fails
+own-utilization:
+	@mkdir -p $(OWN_LOGS)
+	OWN_ODB=$(OWN_FLOORPLAN_ODB) openroad -no_init -no_splash -exit scripts/own/utilization.tcl | tee $(OWN_LOGS)/utilization.log
+
+own-utilization-fails:
+	@mkdir -p $(OWN_CASES)
+	OWN_CASE=no_macros OWN_SOURCE=$(OWN_FLOORPLAN_ODB) OWN_CASE_ODB=$(OWN_CASES)/no_macros.odb openroad -no_init -no_splash -exit scripts/own/bad_case.tcl
+	$(call own_must_fail,OWN_ODB=$(OWN_CASES)/no_macros.odb openroad -no_init -no_splash -exit scripts/own/utilization.tcl,$(OWN_LOGS)/utilization_no_macros.log,FAIL: utilization .* is outside)
+
+# Skew and insertion delay at both corners, after the clock tree
+.PHONY: own-clock-tree own-clock-tree-fails
+own-clock-tree:
+	$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree OWN_ODB=$(OWN_CTS_ODB)
+
+# The placed database has no tree
+own-clock-tree-fails:
+	$(call own_must_fail,$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_placed OWN_ODB=$(PLACED_ODB),$(OWN_LOGS)/clock_tree_placed.out,FAIL: clock_tree: no built tree)
+
+# Register fanout in the routed netlist
+.PHONY: own-fanout own-fanout-fails
+own-fanout:
+	$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/register_fanout.tcl RUN_LOG_NAME_STEM=register_fanout OWN_ODB=$(OWN_ROUTED_ODB)
+
+own-fanout-fails:
+	@mkdir -p $(OWN_CASES)
+	OWN_CASE=fanout OWN_SOURCE=$(OWN_ROUTED_ODB) OWN_CASE_ODB=$(OWN_CASES)/fanout.odb openroad -no_init -no_splash -exit scripts/own/bad_case.tcl
+	$(call own_must_fail,$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/register_fanout.tcl RUN_LOG_NAME_STEM=register_fanout_case OWN_ODB=$(CURDIR)/$(OWN_CASES)/fanout.odb,$(OWN_LOGS)/register_fanout_case.out,FAIL: worst register fanout .* over 32)
+
+# SLVT share of the standard cells
+.PHONY: own-slvt own-slvt-fails
+own-slvt:
+	@mkdir -p $(OWN_LOGS)
+	OWN_ODB=$(OWN_LATEST) openroad -no_init -no_splash -exit scripts/own/slvt_share.tcl | tee $(OWN_LOGS)/slvt_share.log
+
+own-slvt-fails:
+	@mkdir -p $(OWN_CASES)
+	OWN_CASE=slvt OWN_SOURCE=$(OWN_LATEST) OWN_CASE_ODB=$(OWN_CASES)/slvt.odb openroad -no_init -no_splash -exit scripts/own/bad_case.tcl
+	$(call own_must_fail,OWN_ODB=$(OWN_CASES)/slvt.odb openroad -no_init -no_splash -exit scripts/own/slvt_share.tcl,$(OWN_LOGS)/slvt_share_case.log,FAIL: SLVT share .* is above 35%)
+
+# Record of cloned registers with the timing that called for them
+OWN_SYNTH_ODB ?= $(FLOW_RESULTS)/1_synth.odb
+
+.PHONY: own-clones own-clones-fails
+own-clones:
+	$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/clone_record.tcl RUN_LOG_NAME_STEM=clone_record OWN_ODB=$(OWN_LATEST) OWN_SYNTH_ODB=$(CURDIR)/$(OWN_SYNTH_ODB)
+
+own-clones-fails:
+	@mkdir -p $(OWN_CASES)
+	OWN_CASE=clone OWN_SOURCE=$(OWN_LATEST) OWN_CASE_ODB=$(OWN_CASES)/clone.odb openroad -no_init -no_splash -exit scripts/own/bad_case.tcl
+	$(call own_must_fail,$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/clone_record.tcl RUN_LOG_NAME_STEM=clone_record_case OWN_ODB=$(CURDIR)/$(OWN_CASES)/clone.odb OWN_SYNTH_ODB=$(CURDIR)/$(OWN_SYNTH_ODB),$(OWN_LOGS)/clone_record_case.out,Clone without cause)
+
+# Idle power against full load, from bench activity on the netlist
+OWN_POWER_DIR := $(CURDIR)/$(OWN_DIR)/power
+OWN_POWER_TCL = $(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/idle_power.tcl OWN_ODB=$(OWN_POWER_ODB) OWN_SCOPE=activity_tb/bench/dut \
+	OWN_WORKLOAD_SAIF=$(OWN_POWER_DIR)/workload.saif
+
+.PHONY: own-power own-power-fails
+own-power:
+	@mkdir -p $(OWN_LOGS)
+	python3 scripts/own/activity.py $(OWN_POWER_ODB) --cores $(OWN_CORES) | tee $(OWN_LOGS)/activity.log
+	$(OWN_POWER_TCL) OWN_IDLE_SAIF=$(OWN_POWER_DIR)/idle.saif RUN_LOG_NAME_STEM=idle_power
+
+# The workload activity stands in for the idle run
+own-power-fails:
+	$(call own_must_fail,$(OWN_POWER_TCL) OWN_IDLE_SAIF=$(OWN_POWER_DIR)/workload.saif RUN_LOG_NAME_STEM=idle_power_case,$(OWN_LOGS)/idle_power_case.out,FAIL: idle .* of full load)

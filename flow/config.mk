@@ -60,6 +60,7 @@ export PRE_IO_PLACEMENT_TCL = $(TDEC_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TDEC_FLOW)/scan_stitch.tcl
 
 # Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TDEC_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TDEC_FLOW)/post_cts.tcl
@@ -71,6 +72,7 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TDEC_FLOW)/post_grt.tcl
 
 # Reports
 # flow/check_placed.tcl reports the placed figures, and the stock metrics

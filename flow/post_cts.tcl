@@ -1,12 +1,159 @@
 # After the clock tree
 
+# Give each SRAM clock pin a buffer of its own beside the macro, fed from the
+# net one level above the nearest register leaf of its former clock net, so
+# the SRAM is clocked with those registers
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+dict for {name net_name} $::sram_clock_nets {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach peer [dict get $::sram_clock_peers $net_name] {
+    set driver [[[[$block findInst $peer] findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$driver getInst]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 931 "no register leaf of $net_name found for $name"
+  }
+  set parent [[$best findITerm A] getNet]
+  set buffer_name "[string map {/ _} $name]_clock_buffer"
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set net [odb::dbNet_create $block "${buffer_name}_out"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro_box [[$block findInst $name] getBBox]
+  set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2000 : [$macro_box xMax] + 1000}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Post-CTS: %s clocked through %s from %s, %.1f um from the leaf buffer" $name $buffer_name [$parent getName] [expr {$best_distance / $microns}]]
+}
+
 # Read the constraints again, so port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(TDEC_SDC)
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Delay the axil_clk root until its registers' mean arrival matches that of
+# clk at the slow corner. The chip balances the two clocks at the block pins,
+# and the few axil_clk registers otherwise get a tree about 450 ps shorter.
+set axil_root [[[$block findBTerm axil_clk] getNet] getName]
+set root_x [expr {[[[$block findBTerm axil_clk] getBBox] xCenter] / double([$block getDbUnitsPerMicron])}]
+set root_y [expr {([[$block getCoreArea] yMax] - 2000) / double([$block getDbUnitsPerMicron])}]
+set stage_delay 25.0
+set stages 0
+for {set round 0} {$round < 4} {incr round} {
+  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+  puts [format "Post-CTS: axil_clk arrives %.1f ps ahead of clk after %d delay stages" $gap $stages]
+  set count [expr {int(floor($gap / $stage_delay + 0.5))}]
+  if {$count <= 0} {
+    break
+  }
+  set before $gap
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $axil_root -location [list $root_x $root_y] \
+      -buffer_name axil_clk_delay_$stages -net_name axil_clk_delayed_$stages
+    incr stages
+  }
+  estimate_parasitics -placement
+  set after [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+  set stage_delay [expr {($before - $after) / $count}]
+}
+puts [format "Post-CTS: axil_clk %.1f ps behind clk at the fast corner" [expr {[mean_clock_arrival axil_clk fast] - [mean_clock_arrival clk fast]}]]
+
+# Feed the reset term of each root clock gate's enable from the rst_n input
+# buffer, and move its two gates next to the clock gate. The 500 ps budget of
+# rst_n counts from the registers' mean clock arrival, while the gates capture
+# ENA at the clock root, so this path has no room for the reset buffer tree.
+set reset_port_net [[$block findBTerm rst_n] getNet]
+set reset_net ""
+foreach iterm [$reset_port_net getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set reset_net [$output getNet]
+    }
+  }
+}
+if {$reset_net eq ""} {
+  utl::error FLW 932 "no input buffer found on rst_n"
+}
+proc reaches_port {net port_net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$net eq $port_net} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder} {
+  set icg [$block findInst $gate/u_icg]
+  set logic [[[$icg findITerm ENA] getNet] getFirstOutput]
+  set logic [$logic getInst]
+  set moved {}
+  foreach iterm [$logic getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[reaches_port [$iterm getNet] $reset_port_net]} {
+      $iterm disconnect
+      $iterm connect $reset_net
+      lappend moved [[$iterm getMTerm] getName]
+    } else {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+        lassign [$icg getLocation] x y
+        [$driver getInst] setLocation $x [expr {$y + 2 * $row_height}]
+        [$driver getInst] setPlacementStatus PLACED
+      }
+    }
+  }
+  if {[llength $moved] != 1} {
+    utl::error FLW 933 "[$logic getName] has [llength $moved] inputs from rst_n, not one"
+  }
+  lassign [$icg getLocation] x y
+  $logic setLocation $x [expr {$y + $row_height}]
+  $logic setPlacementStatus PLACED
+  puts "Post-CTS: [$logic getName]/[lindex $moved 0] fed from [$reset_net getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Free the delay cells for hold repair
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# Repair setup, then hold, at both corners
+repair_timing_helper -setup
+
+# Bound the hold repair. After about 800 iterations it went on inserting one
+# buffer an iteration with no change in slack, so it is stopped at a share of
+# the instances (RSZ-0060) and what is left shows in the report below.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "Post-CTS: hold repair stopped at its buffer limit"
+}
+
+# Repair setup again, because hold buffers on the rst_n tree slow its setup paths
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -37,26 +37,74 @@ if {[dict size $clocks] > 0} {
   utl::error FLW 921 "[dict size $clocks] registers on clk or axil_clk are not scan flops"
 }
 
-# Order a group of flops as one chain that runs north up its west half and
-# back south down its east half, so both ends sit near the south edge
-proc order_chain {flops} {
-  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0]}]]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 0}]
-  set east [lmap item [lrange $by_x $half end] {lindex $item 0}]
-  set north [lsort -integer -increasing -index 1 [lmap inst $west {list $inst [lindex [$inst getLocation] 1]}]]
-  set south [lsort -integer -decreasing -index 1 [lmap inst $east {list $inst [lindex [$inst getLocation] 1]}]]
-  return [lmap item [concat $north $south] {lindex $item 0}]
+# Group flops by the net on their clock pin, that is by the clock gate in
+# front of them. Consecutive flops of a chain then share one branch of the
+# tree, and only the steps between groups see the skew between branches.
+proc clock_groups {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  return $groups
 }
 
-# Split the clk flops into vertical slices of equal length, west to east
+proc centre {flops} {
+  set x 0
+  set y 0
+  foreach inst $flops {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+# List the flops group by group, the groups sorted by their centres along x
+proc by_group {flops} {
+  set ranked {}
+  dict for {net members} [clock_groups $flops] {
+    lappend ranked [list [lindex [centre $members] 0] $net $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+    lappend ordered {*}[lindex $item 2]
+  }
+  return $ordered
+}
+
+# Order a chain's groups north up its west half and back south down its east
+# half, so both ends sit near the south edge, and each group's flops the same way
+proc order_chain {flops} {
+  set ranked {}
+  dict for {net members} [clock_groups $flops] {
+    lassign [centre $members] x y
+    lappend ranked [list $x $y $net $members]
+  }
+  set ranked [lsort -integer -index 0 [lsort -index 2 $ranked]]
+  set half [expr {[llength $ranked] / 2}]
+  set west [lsort -integer -increasing -index 1 [lrange $ranked 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 1 [lrange $ranked $half end]]
+  set chain {}
+  foreach group $west {
+    set members [lmap inst [lindex $group 3] {list $inst {*}[$inst getLocation]}]
+    lappend chain {*}[lmap item [lsort -integer -increasing -index 2 [lsort -integer -index 1 $members]] {lindex $item 0}]
+  }
+  foreach group $east {
+    set members [lmap inst [lindex $group 3] {list $inst {*}[$inst getLocation]}]
+    lappend chain {*}[lmap item [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $members]] {lindex $item 0}]
+  }
+  return $chain
+}
+
+# Cut the clk flops, listed group by group from west to east, into chains of
+# equal length
 set chains {}
-set by_x [lsort -integer -index 1 [lmap inst $core_flops {list $inst [lindex [$inst getLocation] 0]}]]
-set total [llength $by_x]
+set ordered [by_group $core_flops]
+set total [llength $ordered]
 for {set i 0} {$i < $core_chains} {incr i} {
   set first [expr {$i * $total / $core_chains}]
   set last [expr {($i + 1) * $total / $core_chains - 1}]
-  lappend chains [order_chain [lmap item [lrange $by_x $first $last] {lindex $item 0}]]
+  lappend chains [order_chain [lrange $ordered $first $last]]
 }
 lappend chains [order_chain $axil_flops]
 
@@ -129,3 +177,17 @@ for {set i 0} {$i < $chain_count} {incr i} {
 close $report
 puts "Scan stitch: [llength [lindex $chains 0]] to [llength [lindex $chains [expr {$core_chains - 1}]]] flops in chains 0 to 14, [llength [lindex $chains 15]] in chain 15"
 puts "Scan stitch: chains written to $report_file"
+
+# Count the steps between clock groups
+set steps 0
+foreach chain $chains {
+  set previous ""
+  foreach inst $chain {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $net ne $previous} {
+      incr steps
+    }
+    set previous $net
+  }
+}
+puts "Scan stitch: $steps steps between clock groups"
