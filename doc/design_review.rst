@@ -64,11 +64,13 @@ column names the test or run in this repository that covers the finding.
      - Synchronous resets never reach flops behind a closed clock gate, so
        ``m_axis_tvalid`` can power up high.
      - high
-     - Every clock gate is open while its domain's reset is asserted, and
-       each reset lasts at least two ``clk`` cycles.
+     - Every unit clock gate opens from the second cycle of a reset (its
+       reset term is registered, for timing), and each reset lasts at least
+       two ``clk`` cycles, so every flop sees a reset edge.
      - Bench runs ``test=idle`` (reset during idle) and
        ``test=backpressure`` (reset during a stalled output). The four-state
-       netlist simulation follows with the first routed netlist.
+       Icarus simulation of the synthesized netlist (``make own-reset``):
+       every control output is 0 or 1 after reset.
    * - 6
      - Padding an early-``tlast`` frame races the first pass, and the
        latency goal had no stated condition.

@@ -25,8 +25,8 @@ Resets
 ``rst_n`` and ``axil_rst_n`` are synchronous and active low, each from your
 reset controller in its own clock domain. Hold ``rst_n`` low for at least two
 ``clk`` cycles and ``axil_rst_n`` for at least one ``axil_clk`` cycle. Either
-may be asserted alone. Every clock gate in the block is open while its
-domain's reset is low, so the reset reaches every flop. No flop has an
+may be asserted alone. Every unit clock gate in the block opens from the
+second cycle of a reset, so the reset reaches every flop. No flop has an
 asynchronous reset.
 
 Port budgets

@@ -187,8 +187,11 @@ synchronizers. A command from the register block to the core is a pulse of one
 ``axil_clk`` cycle that the core detects on its rising edge, so it acts once.
 
 No flop has an asynchronous reset, because ASAP7's scan flops have none. Each
-clock gate, instantiated or inferred, is held open while its domain's reset is
-asserted, so every flop sees the reset.
+of the five unit clock gates registers its domain's reset and opens from the
+second cycle of a reset to the first cycle after it, so every flop behind it
+sees at least one edge with the reset asserted (every reset lasts two cycles
+or more). The register is needed because the gates sit at the clock root,
+where ``rst_n``'s port budget leaves no time for its buffer tree.
 
 Modes and test
 --------------

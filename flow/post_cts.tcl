@@ -73,65 +73,25 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts [format "Post-CTS: axil_clk %.1f ps behind clk at the fast corner" [expr {[mean_clock_arrival axil_clk fast] - [mean_clock_arrival clk fast]}]]
 
-# Feed the reset term of each root clock gate's enable from the rst_n input
-# buffer, and move its two gates next to the clock gate. The 500 ps budget of
-# rst_n counts from the registers' mean clock arrival, while the gates capture
-# ENA at the clock root, so this path has no room for the reset buffer tree.
-set reset_port_net [[$block findBTerm rst_n] getNet]
-set reset_net ""
-foreach iterm [$reset_port_net getITerms] {
-  foreach output [[$iterm getInst] getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      set reset_net [$output getNet]
-    }
-  }
-}
-if {$reset_net eq ""} {
-  utl::error FLW 932 "no input buffer found on rst_n"
-}
-proc reaches_port {net port_net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    if {$net eq $port_net} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
+# Move the enable logic and the reset flop of each root clock gate beside it.
+# The gates capture ENA at the clock root, so these paths must stay short.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder} {
   set icg [$block findInst $gate/u_icg]
-  set logic [[[$icg findITerm ENA] getNet] getFirstOutput]
-  set logic [$logic getInst]
-  set moved {}
-  foreach iterm [$logic getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[reaches_port [$iterm getNet] $reset_port_net]} {
-      $iterm disconnect
-      $iterm connect $reset_net
-      lappend moved [[$iterm getMTerm] getName]
-    } else {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
-        lassign [$icg getLocation] x y
-        [$driver getInst] setLocation $x [expr {$y + 2 * $row_height}]
-        [$driver getInst] setPlacementStatus PLACED
-      }
-    }
-  }
-  if {[llength $moved] != 1} {
-    utl::error FLW 933 "[$logic getName] has [llength $moved] inputs from rst_n, not one"
+  if {$icg eq "NULL"} {
+    utl::error FLW 933 "no clock gate $gate/u_icg"
   }
   lassign [$icg getLocation] x y
-  $logic setLocation $x [expr {$y + $row_height}]
-  $logic setPlacementStatus PLACED
-  puts "Post-CTS: [$logic getName]/[lindex $moved 0] fed from [$reset_net getName]"
+  set rows 1
+  foreach inst [$block getInsts] {
+    if {$inst eq $icg || ![string match "$gate/*" [$inst getName]]} {
+      continue
+    }
+    $inst setLocation $x [expr {$y + $rows * $row_height}]
+    $inst setPlacementStatus PLACED
+    incr rows
+  }
+  puts "Post-CTS: [expr {$rows - 1}] cells of $gate moved beside its clock gate"
 }
 detailed_placement
 estimate_parasitics -placement
