@@ -12,9 +12,13 @@ r01   4448dc9  4       synthesis    none      none         none    none       no
 r01   b8cebb1  2       synthesis    none      none         none    none       none  63,401   9,172
 r02a  4448dc9  4       placement    -338.0    -348,401.6   -10.1   not run    none  77,591   not kept
 r02   3234e08  2       placement    +39.8     0.0          -10.9   not run    none  61,314   10,350
+r02b  8d4324b  2       placement    +24.0     0.0          -10.9   not run    none  not kept 10,350
+r04   8d4324b  2       clock tree   -170.0    -602.4       -45.4   not run    none  not kept not kept
+r04   8d4324b  2       global route -199.3    -9,653.2     -44.1   0          none  74,302   15,832
 ===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
 
-Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``.
+Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
+``r03-mutants.rst``, ``r04-clock-tree.rst``.
 
 CI
 --
