@@ -15,9 +15,10 @@ interface (ports, registers and their behaviour) and the design review table.
 
 ## Status
 
-The design is not signed off. It has been taken through placement; clock
-tree, routing and the sign-off run follow. Each figure names the run that
-gave it (records in `runs/`).
+The design is not signed off. It has been taken through placement, and
+through the clock tree and global routing in trial runs that are not yet
+closed (run r04). Detailed routing, GDS and the sign-off run follow. Each
+figure names the run that gave it (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,6 +31,11 @@ gave it (records in `runs/`).
 | bench | every run passes against the model | 10 of 10 runs | `signoff --only bench`, commit 5b7ffcc |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants`, commit 5b7ffcc |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit 3234e08 |
+| clock tree | setup WNS not negative, hold not negative | setup -170 ps (five root clock-gate enables, fixed in RTL since), hold -45 ps | r04, commit 8d4324b |
+| global route | no overflow | 0 overflow | r04 |
+| idle power | at most 15% of full load | 32.4% (listed in `signoff/pending`) | `make own-power`, commit e6f5c94 |
+| starting utilization | 53% | 52.93% | `make own-utilization` |
+| scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` |
 
 The locked limits carry the four-window bounds of 11,500 and 11,600 cycles.
 The design is built with two windows (specification, section "Size"), and
@@ -37,10 +43,12 @@ The design is built with two windows (specification, section "Size"), and
 
 ## Running
 
-You need the tools of the `chip` machine: OpenROAD, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, the
-ASAP7 kit, and the `signoff` command, which is the project's sign-off. Python
-3.11 runs the model with its standard library alone.
+You need OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, the ASAP7 kit, and the
+`signoff` command, which is the project's sign-off: only its SIGNOFF PASS
+signs the design off. Python 3.11 runs the model with its standard library
+alone. `scripts/install_tools.sh` installs the Debian packages the checks
+use and fails if a tool is missing.
 
 | command | what it does |
 |---|---|
@@ -50,7 +58,8 @@ ASAP7 kit, and the `signoff` command, which is the project's sign-off. Python
 | `make unit` | SISO array unit tests against the model's window traces |
 | `make bench` | the top-level bench under Verilator, every run |
 | `make function` | `signoff` lock, design, bench and mutants |
-| `make synth`, `make floorplan`, `make place` | the flow stages |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt` | the flow stages |
+| `make own`, `make own-fails` | the project's own checks, and each on its bad input |
 
 Make `build/` a link to a folder with space before you start, for example
 `ln -s /var/cache/tdec-build build`.
