@@ -53,6 +53,6 @@ flops                            18,155       16,182
 Two windows bring the design 15,559 cells nearer 48,000, so it is built with
 ``WINDOWS = 2``. The frame time and latency double, to 21,494 and 21,498
 cycles in the bench, which the requirements accept at two windows (bounds of
-23,000 and 23,200 cycles). The locked limits still carry the four-window
+23,000 and 23,200 cycles). The limits file still carries the four-window
 bounds of 11,500 and 11,600 cycles. They are listed in ``signoff/pending``
 with this reason.

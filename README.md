@@ -37,7 +37,8 @@ figure names the run that gave it (records in `runs/`).
 | starting utilization | 53% | 52.93% | `make own-utilization` |
 | scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` |
 
-The locked limits carry the four-window bounds of 11,500 and 11,600 cycles.
+The specification's limits file carries the four-window bounds of 11,500 and
+11,600 cycles.
 The design is built with two windows (specification, section "Size"), and
 `signoff/pending` lists both goals with that reason.
 
