@@ -27,7 +27,7 @@ help:
 # ---------------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK := build/flow
+FLOW_WORK ?= build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tdec/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/tdec/base
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb

@@ -60,25 +60,40 @@ Both resets are synchronous and active low. Hold ``rst_n`` low for at least two
 ``clk`` cycles and ``axil_rst_n`` low for at least one ``axil_clk`` cycle. Each
 reset may be asserted alone, at any time.
 
-While ``rst_n`` is low:
+A core reset is counted in ``clk`` edges. R0 is the first edge that samples
+``rst_n`` low, and R1 the first edge that samples it high again.
 
-* ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
-  ``stat_busy`` and ``stat_frame_start`` are low.
+* The handshake and status outputs (``s_axis_tready``, ``m_axis_tvalid``,
+  ``m_axis_tlast``, ``m_axis_tuser``, ``stat_busy`` and ``stat_frame_start``)
+  are low from R0 until R1 + 3. They come from flops, so they can still be
+  high in the cycle before R0, and a transfer at R0 completes normally.
+* The core logic is reset at the edges R0 + 3 to R1 + 2. The delay lets a
+  beat accepted at R0, and a register write accepted up to two cycles later,
+  act before the logic behind them is reset. No port accepts a transfer while
+  the core logic is in reset.
 * Every frame in the decoder is dropped, whether it is being loaded, waiting,
-  being decoded or being output. Its remaining output beats are never sent.
+  being decoded or being output, and its remaining output beats are never
+  sent. A beat accepted at R0 is dropped with the frame that it belongs to.
 * The counters and ``LAST_STATUS`` are cleared.
-* The AXI4-Lite slave accepts no new transaction (``s_axil_awready``,
-  ``s_axil_wready`` and ``s_axil_arready`` are low) from the first
-  ``axil_clk`` edge of the reset on (see "Registers"). A response that is
-  already pending is still given.
+* The AXI4-Lite slave accepts no new transaction after the first
+  ``axil_clk`` edge at or after R0, until the core is out of reset (see
+  "Registers"). A response that is already pending is still given.
+
+``s_axis_tready`` can rise again after R1 + 3, so the first beat after a core
+reset is accepted at R1 + 4 at the earliest. That beat is always beat 0 of a
+new frame. A source that resumes a frame interrupted by the reset therefore
+produces one output frame from the remaining beats. Ended by ``tlast`` before
+256 beats, it is a frame with an early ``tlast`` and has ``EARLY`` set in its
+status.
 
 While ``axil_rst_n`` is low, every AXI4-Lite ready and valid output is low and
 any transaction in progress is abandoned. The core keeps decoding and counting.
 
 A clear command acts exactly once for each write that is accepted. A reset of
 either domain alone never creates a clear and never loses one that was
-accepted before it. After either reset ends, the first cycle of its clock can
-carry a transfer, with the acceptance timing given under "Registers".
+accepted before it. A transfer offered in the first cycle after either reset
+ends is held by its source and is accepted at the edge given above for the
+stream, and under "Registers" for AXI4-Lite.
 
 LLR stream
 ----------
@@ -200,20 +215,21 @@ are first seen high together with no write response pending.
 the port's input budget and output budget in separate cycles, because both
 together exceed the ``axil_clk`` period.
 
-The slave follows ``rst_n`` through a flop on ``axil_clk``, because its
-ready outputs must come from ``axil_clk`` flops to meet the port budgets. It
-stops accepting transfers at the first ``axil_clk`` edge that samples
-``rst_n`` low and accepts none at the edge that first samples it high again.
-A transfer can therefore still be accepted at an ``axil_clk`` edge that falls
-in the first ``clk`` cycle of a core reset. A clear accepted there reaches
-counters that the reset clears anyway, so its outcome is the same.
+The slave follows the core reset through a flop on ``axil_clk``, because
+its ready outputs must come from ``axil_clk`` flops to meet the port budgets.
+With A0 the first ``axil_clk`` edge at or after R0, a read or a write can
+still be accepted at A0. It completes against the core as it was before the
+reset: a read returns the values of that edge, and a clear acts at the next
+``clk`` edge, before the core logic is reset at R0 + 3. No transfer is
+accepted at a later edge until the core is out of reset. With A1 the first
+``axil_clk`` edge at or after R1 + 3, transfers are accepted again from the
+edge after A1. A read or a write that is offered during a core reset, and
+held, is therefore accepted at the ``axil_clk`` edge that follows A1.
 
-The write ready still sees the valids at every ``axil_clk`` edge during a
-core reset. So a read or a write that is offered while the core is in reset,
-and held, is accepted at the first ``axil_clk`` edge after the one that ends
-the reset. An access offered after that follows the rules above. Because
-``axil_rst_n`` acts directly on the ready and valid outputs, they are low for
-the whole of a register reset, including its first cycle.
+Because ``axil_rst_n`` acts directly on the ready and valid outputs, they are
+low for the whole of a register reset, including its first cycle. A read or
+a write offered in the first cycle after a register reset ends follows the
+rules above.
 
 Where requests meet:
 

@@ -57,6 +57,12 @@ module tdec #(
   // Chains are stitched after placement
   assign scan_out = '0;
 
+  // Core reset
+  logic [2:0] reset_delay;
+  logic       core_rst_n;
+  logic       core_open;
+  logic       ports_open;
+
   // Gated clocks
   logic inner_clk;
   logic middle_clk;
@@ -65,6 +71,8 @@ module tdec #(
   logic reorder_clk;
 
   // Loader
+  logic            loader_tvalid;
+  logic            loader_tready;
   logic            accept;
   logic [1:0]      chan_write_enable;
   logic [7:0]      chan_write_address;
@@ -172,6 +180,11 @@ module tdec #(
   logic [1:0][63:0] chan_read_data;
 
   // Reorder, counters and registers
+  logic            reorder_tvalid;
+  logic            reorder_tlast;
+  logic [15:0]     reorder_tuser;
+  logic            reorder_tready;
+  logic            frame_start;
   logic            output_busy;
   logic            last_accept;
   logic            clear_request;
@@ -181,10 +194,37 @@ module tdec #(
   logic [31:0]     disagree_frames;
   logic [15:0]     last_status;
 
+  // Delay the core reset
+  // The handshakes close at the first edge that samples rst_n low, but they
+  // come from flops, so a beat or a register write can still be accepted at
+  // that edge or, for a write, at the next axil_clk edge. The core logic is
+  // reset three cycles later, after any such transfer has acted.
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[1:0], rst_n};
+  end
+
+  assign core_rst_n = reset_delay[2];
+  assign core_open = rst_n && &reset_delay;
+
+  // Close the ports from the first reset edge until the core is out of reset
+  always_ff @(posedge clk) begin
+    ports_open <= core_open;
+  end
+
+  assign s_axis_tready = loader_tready && ports_open;
+  assign loader_tvalid = s_axis_tvalid && ports_open;
+  assign m_axis_tvalid = reorder_tvalid && ports_open;
+  assign m_axis_tlast = reorder_tlast && ports_open;
+  assign m_axis_tuser = ports_open ? reorder_tuser : 16'd0;
+  assign reorder_tready = m_axis_tready && ports_open;
+  assign stat_frame_start = frame_start && ports_open;
+
   // Clock gates
+  // Each gate registers its reset term, so it takes the reset one stage
+  // early and opens exactly for the edges at which the core logic is reset.
   tdec_clock_gate u_cg_inner (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_delay[1]),
     .enable      (inner_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (inner_clk)
@@ -192,7 +232,7 @@ module tdec #(
 
   tdec_clock_gate u_cg_middle (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_delay[1]),
     .enable      (middle_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
@@ -200,7 +240,7 @@ module tdec #(
 
   tdec_clock_gate u_cg_outer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_delay[1]),
     .enable      (outer_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (outer_clk)
@@ -208,7 +248,7 @@ module tdec #(
 
   tdec_clock_gate u_cg_loader (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_delay[1]),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (loader_clk)
@@ -216,7 +256,7 @@ module tdec #(
 
   tdec_clock_gate u_cg_reorder (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_delay[1]),
     .enable      (capture || output_start || output_busy),
     .test_enable (scan_en),
     .gated_clk   (reorder_clk)
@@ -226,11 +266,11 @@ module tdec #(
   tdec_loader u_loader (
     .clk            (clk),
     .gated_clk      (loader_clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tvalid  (loader_tvalid),
     .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tready  (s_axis_tready),
+    .s_axis_tready  (loader_tready),
     .accept         (accept),
     .write_enable   (chan_write_enable),
     .write_address  (chan_write_address),
@@ -267,7 +307,7 @@ module tdec #(
     .WINDOWS (WINDOWS)
   ) u_prefetch (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .start        (prefetch_start),
     .buffer       (frame_buffer),
     .beat_count   (frame_beats),
@@ -283,7 +323,7 @@ module tdec #(
     .WINDOWS (WINDOWS)
   ) u_seq (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_rst_n),
     .full                (full),
     .beat_count          (beat_count),
     .early               (early),
@@ -294,7 +334,7 @@ module tdec #(
     .frame_early         (frame_early),
     .frame_long          (frame_long),
     .decoding            (decoding),
-    .stat_frame_start    (stat_frame_start),
+    .stat_frame_start    (frame_start),
     .prefetch_start      (prefetch_start),
     .step                (step),
     .inner_step_valid    (inner_step_valid),
@@ -348,7 +388,7 @@ module tdec #(
     .WINDOWS (WINDOWS)
   ) u_inner (
     .clk        (inner_clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .pass_start (inner_pass_start),
     .first_pass (inner_first_pass),
     .in_valid   (inner_in_valid),
@@ -366,7 +406,7 @@ module tdec #(
     .WINDOWS (WINDOWS)
   ) u_middle (
     .clk        (middle_clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .pass_start (middle_pass_start),
     .first_pass (middle_first_pass),
     .in_valid   (middle_in_valid),
@@ -385,7 +425,7 @@ module tdec #(
     .WINDOWS (WINDOWS)
   ) u_outer (
     .clk          (outer_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .pass_start   (outer_pass_start),
     .first_pass   (outer_first_pass),
     .in_valid     (outer_in_valid),
@@ -480,7 +520,7 @@ module tdec #(
     .F2 (64)
   ) u_qpp_pi1 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .read_valid     (middle_step_valid),
     .read_step      (step),
     .read_pi_valid  (pi1_read_valid),
@@ -496,7 +536,7 @@ module tdec #(
     .F2 (96)
   ) u_qpp_pi2 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .read_valid     (inner_step_valid),
     .read_step      (step),
     .read_pi_valid  (pi2_read_valid),
@@ -630,7 +670,7 @@ module tdec #(
     .DUAL  (1'b0)
   ) u_perm_pi2_rd (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .read_valid        (pi2_read_valid),
     .read_pi           (pi2_read),
     .read_zero         (inner_zero),
@@ -656,7 +696,7 @@ module tdec #(
     .DUAL  (1'b0)
   ) u_perm_pi2_wr (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .write_valid       (inner_out_valid),
     .write_data        (inner_ext),
     .write_pi_valid    (pi2_write_valid),
@@ -682,7 +722,7 @@ module tdec #(
     .DUAL  (1'b1)
   ) u_perm_pi1_rd (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .read_valid        (pi1_read_valid),
     .read_pi           (pi1_read),
     .read_zero         (middle_zero),
@@ -708,7 +748,7 @@ module tdec #(
     .DUAL  (1'b1)
   ) u_perm_pi1_wr (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .write_valid       (middle_out_valid),
     .write_data        (middle_ext_a),
     .write_pi_valid    (pi1_write_valid),
@@ -732,7 +772,7 @@ module tdec #(
   // Output reorder buffer
   tdec_reorder u_reorder (
     .clk            (reorder_clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .capture        (capture),
     .compare        (compare),
     .decision_valid (outer_out_valid),
@@ -744,24 +784,24 @@ module tdec #(
     .output_busy    (output_busy),
     .last_accept    (last_accept),
     .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tuser   (m_axis_tuser),
-    .m_axis_tready  (m_axis_tready)
+    .m_axis_tvalid  (reorder_tvalid),
+    .m_axis_tlast   (reorder_tlast),
+    .m_axis_tuser   (reorder_tuser),
+    .m_axis_tready  (reorder_tready)
   );
 
   // Status
-  assign stat_busy = filling || full[0] || full[1] || decoding || output_start || output_busy;
+  assign stat_busy = ports_open && (filling || full[0] || full[1] || decoding || output_start || output_busy);
 
   // Counters and register block
   tdec_counters u_counters (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .clear_request   (clear_request),
     .frame_stored    (stored),
     .frame_error     (stored_error),
     .frame_sent      (last_accept),
-    .frame_status    (m_axis_tuser),
+    .frame_status    (reorder_tuser),
     .frames_in       (frames_in),
     .frames_out      (frames_out),
     .framing_errors  (framing_errors),
@@ -774,7 +814,7 @@ module tdec #(
   ) u_regs (
     .axil_clk        (axil_clk),
     .axil_rst_n      (axil_rst_n),
-    .core_rst_n      (rst_n),
+    .core_open       (core_open),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
@@ -800,5 +840,28 @@ module tdec #(
     .last_status     (last_status),
     .clear_request   (clear_request)
   );
+
+`ifndef SYNTHESIS
+  // Check that no transfer reaches the core logic in reset
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      assert (!(s_axis_tvalid && s_axis_tready))
+        else $error("a stream beat was accepted while the core logic is in reset");
+      assert (!(m_axis_tvalid && m_axis_tready))
+        else $error("an output beat was accepted while the core logic is in reset");
+      assert (!(clear_request && !u_counters.clear_seen))
+        else $error("a clear reached the core logic in reset");
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (!core_rst_n) begin
+      assert (!(s_axil_awvalid && s_axil_awready && s_axil_wvalid))
+        else $error("a register write was accepted while the core logic is in reset");
+      assert (!(s_axil_arvalid && s_axil_arready))
+        else $error("a register read was accepted while the core logic is in reset");
+    end
+  end
+`endif
 
 endmodule

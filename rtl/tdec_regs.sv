@@ -5,7 +5,7 @@ module tdec_regs #(
 ) (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_open,
 
   input  logic [7:0]  s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -57,9 +57,10 @@ module tdec_regs #(
 
   // Follow the core reset
   // The ready outputs must come from axil_clk flops to meet the port budget,
-  // so the core reset is sampled here rather than taken from the core side.
+  // so the core's state is sampled here. core_open falls with rst_n and rises
+  // once the core logic is out of reset.
   always_ff @(posedge axil_clk) begin
-    core_running <= core_rst_n;
+    core_running <= core_open;
   end
 
   // Accept a write one cycle after address and data are both offered
