@@ -16,6 +16,8 @@ help:
 	@echo "  grt             global route"
 	@echo "  route           global and detailed route"
 	@echo "  finish          final report and GDS"
+	@echo "  views           hand-off views of the routed block in build/views"
+	@echo "  signoff         finish, views, signoff and the own checks"
 	@echo "  check-placed    flow checks on the placed design"
 	@echo "  check-floorplan floorplan and scan targets on the placed design"
 	@echo "  early           signoff --early on the placed design"
@@ -88,6 +90,36 @@ ci-flow: place
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC.
+# Each Liberty view is written in a session of its own corner.
+VIEWS := build/views
+
+.PHONY: views
+views:
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) run CORNERS=$$corner TDEC_VIEWS=$(CURDIR)/$(VIEWS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/tdec.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/tdec.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/tdec.spef
+	cp constraints/tdec_common.sdc constraints/tdec_func.sdc constraints/tdec_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+# The whole level from the sources: layout to GDS, views, sign-off and the
+# project's own checks. Sign-off failures do not stop the own checks.
+SIGNOFF_LOG := build/signoff.log
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) --no-print-directory own || status=1; \
+	tail -1 $(SIGNOFF_LOG); \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Model, bench and function checks
 # ---------------------------------------------------------------------------
@@ -107,9 +139,9 @@ unit:
 bench:
 	NUM_CORES=$(NUM_CORES) bash tb/run_bench.sh
 
-# Lock, design, bench and mutants, as CI runs them
+# Lock, design, bench, coverage and mutants, as CI runs them
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -5,6 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below was shown
 with a failing case, and each fix is part of the specification. The last
 column names the test or run in this repository that covers the finding.
+Findings 9 and 10 came from a second review of the plan and the
+requirements, made while the design was being built.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +66,10 @@ column names the test or run in this repository that covers the finding.
      - Synchronous resets never reach flops behind a closed clock gate, so
        ``m_axis_tvalid`` can power up high.
      - high
-     - Every unit clock gate opens from the second cycle of a reset (its
-       reset term is registered, for timing), and each reset lasts at least
-       two ``clk`` cycles, so every flop sees a reset edge.
+     - Every unit clock gate opens for exactly the edges at which the core
+       logic is reset (its reset term is registered, for timing), and each
+       reset lasts at least two ``clk`` cycles, so every flop sees a reset
+       edge.
      - Bench runs ``test=idle`` (reset during idle) and
        ``test=backpressure`` (reset during a stalled output). The four-state
        Icarus simulation of the synthesized netlist (``make own-reset``):
@@ -96,6 +99,34 @@ column names the test or run in this repository that covers the finding.
        fakeram M4 supply pins to M5.
      - The CI flow run through global placement, which fails on an
        unconnected supply. The IR-drop run follows with routing.
+   * - 9
+     - ``s_axis_tready`` and the AXI4-Lite readies come from flops, so they
+       are still high in the first cycle of a core reset. A beat offered then
+       was accepted on the edge that reset the loader, and a clear accepted
+       at the next ``axil_clk`` edge reached a core already in reset.
+     - high
+     - The handshakes close at the first edge that samples ``rst_n`` low,
+       and the core logic is reset three cycles later, once any transfer
+       accepted before the close has acted. The register block holds its
+       readies low until the core logic is out of reset. The port levels
+       are specified from that first edge (Interface, section "Clocks and
+       resets").
+     - Bench runs ``test=reset_core``: a beat accepted on the first reset
+       edge, and a read accepted at the first ``axil_clk`` edge of the
+       reset, in both clock phases. RTL assertions in ``rtl/tdec.sv`` fail
+       any bench run in which a transfer reaches the core logic in reset.
+   * - 10
+     - After a core reset in mid-frame, a source that resumes the frame
+       sends its remaining beats, which the plan left undefined: either a
+       new frame or a tail to discard.
+     - medium
+     - The first beat accepted after a core reset is always beat 0. The
+       remaining beats of an interrupted frame, ended by ``tlast``, decode as
+       one frame with ``EARLY`` set (Interface, section "Clocks and
+       resets").
+     - Bench run ``test=reset_core +clears=1`` resumes frame 0 after the
+       reset and checks the output against vector frame 10
+       (``resumed_tail``).
 
 The sub-window buffers were also recounted at about 8,100 flops against the
 plan's first estimate. This is not a fault, because the outline is sized from

@@ -25,9 +25,12 @@ Resets
 ``rst_n`` and ``axil_rst_n`` are synchronous and active low, each from your
 reset controller in its own clock domain. Hold ``rst_n`` low for at least two
 ``clk`` cycles and ``axil_rst_n`` for at least one ``axil_clk`` cycle. Either
-may be asserted alone. Every unit clock gate in the block opens from the
-second cycle of a reset, so the reset reaches every flop. No flop has an
-asynchronous reset.
+may be asserted alone. The block closes its stream and register handshakes
+at the first edge that samples ``rst_n`` low and resets its core logic three
+cycles later, so the first beat after a core reset can be accepted four
+cycles after ``rst_n`` is sampled high (Interface, section "Clocks and
+resets"). Every unit clock gate opens while the core logic is in reset, so
+the reset reaches every flop. No flop has an asynchronous reset.
 
 Port budgets
 ------------

@@ -220,10 +220,9 @@ its ready outputs must come from ``axil_clk`` flops to meet the port budgets.
 With A0 the first ``axil_clk`` edge at or after R0, a read or a write can
 still be accepted at A0. It completes against the core as it was before the
 reset: a read returns the values of that edge, and a clear acts at the next
-``clk`` edge, before the core logic is reset at R0 + 3. No transfer is
-accepted at a later edge until the core is out of reset. With A1 the first
-``axil_clk`` edge at or after R1 + 3, transfers are accepted again from the
-edge after A1. A read or a write that is offered during a core reset, and
+``clk`` edge, before the core logic is reset at R0 + 3. With A1 the first
+``axil_clk`` edge at or after R1 + 3, no transfer is accepted after A0 up to
+and including A1, and transfers are accepted again from the edge after A1. A read or a write that is offered during a core reset, and
 held, is therefore accepted at the ``axil_clk`` edge that follows A1.
 
 Because ``axil_rst_n`` acts directly on the ready and valid outputs, they are

@@ -186,12 +186,22 @@ pins, so the two clocks are timed together without clock groups or
 synchronizers. A command from the register block to the core is a pulse of one
 ``axil_clk`` cycle that the core detects on its rising edge, so it acts once.
 
-No flop has an asynchronous reset, because ASAP7's scan flops have none. Each
-of the five unit clock gates registers its domain's reset and opens from the
-second cycle of a reset to the first cycle after it, so every flop behind it
-sees at least one edge with the reset asserted (every reset lasts two cycles
-or more). The register is needed because the gates sit at the clock root,
-where ``rst_n``'s port budget leaves no time for its buffer tree.
+No flop has an asynchronous reset, because ASAP7's scan flops have none.
+``rst_n`` passes through three flops before it resets the core logic. The
+port handshakes close at the first edge that samples ``rst_n`` low, and the
+delay lets a transfer accepted at that edge, or a register write accepted at
+the next ``axil_clk`` edge, act before the logic behind it is reset. The
+register block samples the core's state on ``axil_clk`` and holds its
+readies low until the core logic is out of reset. A flop-driven reset also
+gives the reset tree a whole cycle, where the port budget of ``rst_n`` left
+half of one.
+
+Each of the five unit clock gates registers the reset from the second of
+those flops, so it opens for exactly the edges at which the core logic is
+reset, and every flop behind it sees at least one reset edge (every reset
+lasts two cycles or more). The register is needed because the gates sit at
+the clock root, ahead of the clock tree's insertion delay. After the tree is
+built, each of these reset flops is clocked from its gate's own clock net.
 
 Modes and test
 --------------
@@ -206,8 +216,12 @@ Clock gating
 ------------
 
 The three array clock gates and the loader and reorder gates sit next to the
-clock root. With no frame in the decoder only the root, the sequencer, the
-loader's input stage, the counters and the register block are clocked. The
+clock root. Every enable of these gates comes from flops, because an
+enable from a port would leave no time for the port's input budget at the
+root. The loader's gate is open while ``s_axis_tready`` is high, and a
+register-level gate inside it captures only accepted beats. With no frame in
+the decoder only the root, the sequencer, the loader's input stage, the
+counters and the register block are clocked. The
 SRAM clock pins hang on the ungated tree. Synthesis infers register-level
 gates (ICGx1, test enable on ``scan_en``) from the enables of the metric
 stores and buffers.

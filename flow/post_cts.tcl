@@ -92,6 +92,19 @@ foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder} {
     incr rows
   }
   puts "Post-CTS: [expr {$rows - 1}] cells of $gate moved beside its clock gate"
+
+  # Clock the gate's reset flop from the gate's own clock net. As a leaf of
+  # the tree it launched about 550 ps after the gate's clock, which left its
+  # path to ENA 200 ps short.
+  set gate_clock [[$icg findITerm CLK] getNet]
+  foreach inst [$block getInsts] {
+    if {[string match "$gate/reset_hold*" [$inst getName]]} {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $gate_clock
+      puts "Post-CTS: [$inst getName] clocked from [$gate_clock getName]"
+    }
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -104,8 +117,9 @@ repair_timing_helper -setup
 
 # Bound the hold repair. After about 800 iterations it went on inserting one
 # buffer an iteration with no change in slack, so it is stopped at a share of
-# the instances (RSZ-0060) and what is left shows in the report below.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
+# the instances (RSZ-0060) and what is left shows in the report below. At 4%
+# it stopped with 2,805 buffers and SRAM data inputs still 47 ps short.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }

@@ -73,7 +73,6 @@ module tdec #(
   // Loader
   logic            loader_tvalid;
   logic            loader_tready;
-  logic            accept;
   logic [1:0]      chan_write_enable;
   logic [7:0]      chan_write_address;
   logic [63:0]     chan_write_data;
@@ -246,10 +245,13 @@ module tdec #(
     .gated_clk   (outer_clk)
   );
 
+  // Open the loader's gate while it can take a beat. The gate sits at the
+  // clock root, ahead of the tree, where an enable from the stream port
+  // would leave no time for its input budget.
   tdec_clock_gate u_cg_loader (
     .clk         (clk),
     .rst_n       (reset_delay[1]),
-    .enable      (accept),
+    .enable      (loader_tready),
     .test_enable (scan_en),
     .gated_clk   (loader_clk)
   );
@@ -271,7 +273,6 @@ module tdec #(
     .s_axis_tvalid  (loader_tvalid),
     .s_axis_tlast   (s_axis_tlast),
     .s_axis_tready  (loader_tready),
-    .accept         (accept),
     .write_enable   (chan_write_enable),
     .write_address  (chan_write_address),
     .write_data     (chan_write_data),

@@ -9,7 +9,6 @@ module tdec_loader (
   input  logic            s_axis_tvalid,
   input  logic            s_axis_tlast,
   output logic            s_axis_tready,
-  output logic            accept,
 
   output logic [1:0]      write_enable,
   output logic [7:0]      write_address,
@@ -26,6 +25,7 @@ module tdec_loader (
 );
 
   logic       fill_buffer;
+  logic       accept;
   logic [7:0] beat;
   logic       discarding;
   logic       store;

@@ -22,7 +22,11 @@ module tdec_tb;
   localparam int VECTOR_ONE = 7;
   localparam int VECTOR_LOW_SNR = 8;
   localparam int VECTOR_WEAK = 9;
-  localparam int VECTORS_NEEDED = 9;
+  localparam int VECTOR_RESUMED = 10;
+  localparam int VECTORS_NEEDED = 11;
+
+  // Vector 10 holds the beats of vector 0 from this beat on
+  localparam int RESUMED_BEAT = 100;
 
   // Register map
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -231,6 +235,9 @@ module tdec_tb;
     end
     if (input_length[VECTOR_EARLY] >= FRAME_BEATS || input_length[VECTOR_LONG] <= FRAME_BEATS)
       fail("the early and long vectors are not where the bench expects them");
+    if (input_length[VECTOR_RESUMED] != FRAME_BEATS - RESUMED_BEAT)
+      fail($sformatf("the resumed vector offers %0d beats, not %0d", input_length[VECTOR_RESUMED],
+                     FRAME_BEATS - RESUMED_BEAT));
     if (errors > 0)
       finish_run();
   endtask
@@ -402,7 +409,17 @@ module tdec_tb;
   end
 
   // Core reset monitor
-  logic [2:0] core_reset_history = '0;
+  // R0 and R1 are the first clk edges that sample rst_n low and high again.
+  // A0 is the first axil_clk edge at or after R0, and A1 the first at or
+  // after R1 + 3.
+  longint edge_r0 = -1;
+  longint edge_r1 = -1;
+  longint edge_a0 = -1;
+  longint edge_a1 = -1;
+  bit core_reset_low = 1'b0;
+  bit ports_closed = 1'b0;
+  int reset_beat_frame = -1;
+  int reset_beat_index = -1;
   logic [7:0] busy_history = '0;
 
   task automatic drop_all();
@@ -416,21 +433,36 @@ module tdec_tb;
     flight.delete();
     output_beat = 0;
     held = 0;
-    $display("cycle %0d: core reset, %0d frames dropped", tick, dropped);
+    source_abort = 1'b1;
+    $display("cycle %0d: core reset at R0, %0d frames dropped, A0 at cycle %0d", tick, dropped, edge_a0);
   endtask
 
   task automatic watch_core_reset();
-    core_reset_history = {core_reset_history[1:0], !rst_n};
-    if (!rst_n) begin
+    // Number the reset edges
+    if (!rst_n && !core_reset_low) begin
+      core_reset_low = 1'b1;
+      edge_r0 = tick;
+      edge_a0 = axil_next ? tick : tick + 1;
+      edge_r1 = -1;
+      edge_a1 = -1;
+      reset_beat_frame = -1;
+      reset_beat_index = -1;
+    end else if (rst_n && core_reset_low) begin
+      core_reset_low = 1'b0;
+      edge_r1 = tick;
+      edge_a1 = axil_next ? tick + 4 : tick + 3;
+      $display("cycle %0d: core reset ends at R1, A1 at cycle %0d", tick, edge_a1);
+    end
+    ports_closed = edge_r0 >= 0 && tick > edge_r0 && (core_reset_low || tick <= edge_r1 + 3);
+
+    // Count the core logic reset as a clear
+    if (edge_r0 >= 0 && tick >= edge_r0 + 3 && (core_reset_low || tick <= edge_r1 + 2))
       clear_ticks.push_back(tick);
-      if (!core_reset_history[1])
-        drop_all();
+
+    // Check outputs from the edge after R0 to R1 + 3
+    if (ports_closed) begin
       held_change_tick = tick;
       progress_tick = tick;
-    end
-
-    // Check outputs once reset has acted
-    if (&core_reset_history) begin
       if (s_axis_tready || m_axis_tvalid || m_axis_tlast || m_axis_tuser != 0 || stat_busy || stat_frame_start)
         fail($sformatf("outputs not low in core reset: tready %b tvalid %b tlast %b tuser %04h busy %b start %b",
                        s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, stat_busy, stat_frame_start));
@@ -441,12 +473,20 @@ module tdec_tb;
   task automatic watch_input();
     int frame;
     int beat;
-    input_fire = rst_n && s_axis_tvalid && s_axis_tready;
+    input_fire = s_axis_tvalid && s_axis_tready;
     if (!input_fire)
       return;
     frame = source_frame;
     beat = source_beat;
     progress_tick = tick;
+    if (ports_closed)
+      fail($sformatf("a beat was accepted after R0 at cycle %0d and before R1 + 4", edge_r0));
+
+    // Note a beat taken at R0, which is dropped with its frame
+    if (tick == edge_r0) begin
+      reset_beat_frame = frame;
+      reset_beat_index = beat;
+    end
     if (frame < 0) begin
       fail("a beat was accepted with no frame offered");
       return;
@@ -481,7 +521,7 @@ module tdec_tb;
 
   task automatic watch_frame_start();
     bit found;
-    if (rst_n && stat_frame_start) begin
+    if (!ports_closed && stat_frame_start) begin
       if (previous_frame_start)
         fail("stat_frame_start is high for two cycles");
       found = 1'b0;
@@ -495,7 +535,7 @@ module tdec_tb;
       if (!found)
         fail("stat_frame_start pulses with no stored frame waiting");
     end
-    previous_frame_start = rst_n && stat_frame_start;
+    previous_frame_start = !ports_closed && stat_frame_start;
   endtask
 
   // Output monitor
@@ -564,10 +604,10 @@ module tdec_tb;
   endtask
 
   task automatic watch_output();
-    output_fire = rst_n && m_axis_tvalid && m_axis_tready;
+    output_fire = m_axis_tvalid && m_axis_tready;
 
     // Hold data while stalled
-    if (rst_n && previous_stalled) begin
+    if (!ports_closed && previous_stalled) begin
       if (!m_axis_tvalid)
         fail("m_axis_tvalid fell before its beat was accepted");
       else if (m_axis_tdata != previous_tdata || m_axis_tlast != previous_tlast || m_axis_tuser != previous_tuser)
@@ -576,11 +616,11 @@ module tdec_tb;
     end
 
     // Keep tuser zero outside beat 31
-    if (rst_n && !(m_axis_tvalid && m_axis_tlast) && m_axis_tuser != 0)
+    if (!ports_closed && !(m_axis_tvalid && m_axis_tlast) && m_axis_tuser != 0)
       fail($sformatf("m_axis_tuser is %04h outside beat 31", m_axis_tuser));
 
     // Allow valid only for a started frame
-    if (rst_n && m_axis_tvalid && (flight.size() == 0 || !frames[flight[0]].started)) begin
+    if (!ports_closed && m_axis_tvalid && (flight.size() == 0 || !frames[flight[0]].started)) begin
       if (!unexplained_valid)
         fail("m_axis_tvalid is high with no started frame to output");
       unexplained_valid = 1'b1;
@@ -592,7 +632,7 @@ module tdec_tb;
       progress_tick = tick;
       check_beat();
     end
-    previous_stalled = rst_n && m_axis_tvalid && !m_axis_tready;
+    previous_stalled = !ports_closed && m_axis_tvalid && !m_axis_tready;
     previous_tdata = m_axis_tdata;
     previous_tlast = m_axis_tlast;
     previous_tuser = m_axis_tuser;
@@ -603,7 +643,7 @@ module tdec_tb;
   // Busy monitor
   task automatic watch_busy();
     busy_history = {busy_history[6:0], stat_busy};
-    if (rst_n && tick - held_change_tick >= BUSY_SLACK && stat_busy != (held > 0))
+    if (!ports_closed && tick - held_change_tick >= BUSY_SLACK && stat_busy != (held > 0))
       fail($sformatf("stat_busy is %b with %0d frames held", stat_busy, held));
   endtask
 
@@ -677,7 +717,7 @@ module tdec_tb;
 
   task automatic watch_axil();
     bit core_free;
-    bit core_held;
+    bit core_closed;
     write_fired = 1'b0;
     write_answered = 1'b0;
     read_fired = 1'b0;
@@ -699,12 +739,12 @@ module tdec_tb;
       return;
     end
     axil_reset_previous = 1'b0;
-    // The slave leaves core reset at the first clk edge that samples rst_n
-    // high, so it owes a transfer only from the edge after that one.
-    core_free = rst_n && !core_reset_history[1];
     if (s_axil_bresp != 2'b00 || s_axil_rresp != 2'b00)
       fail($sformatf("bresp %0d and rresp %0d must always be OKAY", s_axil_bresp, s_axil_rresp));
-    core_held = &core_reset_history;
+
+    // Close the slave after A0, and owe transfers again from the edge after A1
+    core_closed = edge_a0 >= 0 && tick > edge_a0 && (core_reset_low || tick <= edge_a1);
+    core_free = !core_closed;
 
     // Check write acceptance
     if (s_axil_awready != s_axil_wready)
@@ -714,8 +754,8 @@ module tdec_tb;
     write_fired = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
     if (write_fired && s_axil_bvalid)
       fail("a write was accepted while its response was pending");
-    if (write_fired && core_held)
-      fail("a write was accepted during core reset");
+    if (write_fired && core_closed)
+      fail($sformatf("a write was accepted after A0 at cycle %0d and before the edge after A1", edge_a0));
 
     // A write may wait one cycle for its ready, but the wait must be the same
     // every time.
@@ -764,8 +804,8 @@ module tdec_tb;
     read_fired = s_axil_arvalid && s_axil_arready;
     if (read_fired && s_axil_rvalid)
       fail("a read was accepted while its response was pending");
-    if (read_fired && core_held)
-      fail("a read was accepted during core reset");
+    if (read_fired && core_closed)
+      fail($sformatf("a read was accepted after A0 at cycle %0d and before the edge after A1", edge_a0));
     if (s_axil_arvalid && !s_axil_rvalid && core_free && !read_fired)
       fail($sformatf("a read of %02h was not accepted with no response pending", s_axil_araddr));
 
@@ -821,6 +861,8 @@ module tdec_tb;
     watch_busy();
     if (axil_next)
       watch_axil();
+    if (tick == edge_r0)
+      drop_all();
     watch_progress();
   end
 
@@ -943,26 +985,43 @@ module tdec_tb;
   endtask
 
   // Resets
-  // Each reset is released so that its first clock edge out of reset is also
-  // a rising edge of axil_clk, and an access is presented from that edge on.
-  task automatic core_reset(int cycles, bit clear_after);
-    @(negedge clk);
-    source_abort = 1'b1;
+  // rst_n falls so that R0 is on an axil_clk edge or between two. A counter
+  // read can be offered with it so that the slave first sees the read at A0.
+  task automatic core_reset_begin(bit on_axil_edge, bit read_at_close);
+    axil_sync();
+    if (read_at_close) begin
+      s_axil_araddr = ADDRESS_FRAMES_IN;
+      s_axil_arvalid = 1'b1;
+    end
+    if (on_axil_edge)
+      @(negedge clk);
     rst_n = 1'b0;
-    $display("cycle %0d: core reset asserted", tick);
+    if (on_axil_edge)
+      $display("cycle %0d: core reset asserted, R0 on an axil_clk edge", tick);
+    else
+      $display("cycle %0d: core reset asserted, R0 between axil_clk edges", tick);
+  endtask
+
+  // Release rst_n so that R1 is R0 + cycles
+  task automatic core_reset_end(int cycles);
+    while (!core_reset_low)
+      @(negedge clk);
 
     // Take any pending response while the core is in reset
-    wait_cycles(3);
+    while (tick < edge_r0 + 2)
+      @(negedge clk);
     s_axil_bready = 1'b1;
     s_axil_rready = 1'b1;
-    wait_cycles(cycles - 4);
-    while (axil_clk)
+
+    while (tick < edge_r0 + cycles - 1)
       @(negedge clk);
     rst_n = 1'b1;
+  endtask
 
-    // The slave leaves core reset at the edge at tick + 1 and owes the access
-    // from the next axil_clk edge on.
-    after_reset_access(clear_after, tick + 3, 1'b1);
+  task automatic core_reset(int cycles, bit on_axil_edge, bit clear_after);
+    core_reset_begin(on_axil_edge, 1'b0);
+    core_reset_end(cycles);
+    hold_access(clear_after, 1'b1, 0);
   endtask
 
   task automatic axil_reset(int cycles, bit clear_after);
@@ -977,16 +1036,21 @@ module tdec_tb;
     s_axil_arvalid = 1'b0;
     s_axil_bready = 1'b1;
     s_axil_rready = 1'b1;
-    after_reset_access(clear_after, tick + 2, 1'b0);
+    hold_access(clear_after, 1'b0, tick + 2);
   endtask
 
-  // A write offered during a core reset is already seen by the slave at the
-  // edge that ends the reset, so it goes through at the next edge.
-  task automatic after_reset_access(bit clear_after, longint first_tick, bit offered_in_reset);
-    longint write_tick;
-    write_tick = offered_in_reset ? first_tick : first_tick + 2 * write_delay();
-    write_latency_exempt = offered_in_reset;
-    if (clear_after) begin
+  // Offer a clear or a read of FRAMES_IN and hold it until it is taken. After
+  // a core reset it is owed at the axil_clk edge after A1, a write included,
+  // because its ready was raised while the slave was closed. After a register
+  // reset the read is owed at first_tick and the write follows the usual wait.
+  task automatic hold_access(bit clear, bit core, longint first_tick);
+    longint offered_tick;
+    longint expected_tick;
+    string reason;
+    offered_tick = tick + 1;
+    reason = core ? "after the core reset" : "after the register reset";
+    write_latency_exempt = core && clear;
+    if (clear) begin
       s_axil_awaddr = ADDRESS_CONTROL;
       s_axil_wdata = 32'h1;
       s_axil_wstrb = 4'hF;
@@ -994,28 +1058,29 @@ module tdec_tb;
       s_axil_wvalid = 1'b1;
       do
         axil_step();
-      while (!write_fired && tick < first_tick + 2 * AXIL_TIMEOUT);
-      if (!write_fired || write_fire_tick != write_tick)
-        fail($sformatf("the clear presented as the reset ended was accepted at cycle %0d, not %0d", write_fire_tick,
-                       write_tick));
+      while (!write_fired && tick < offered_tick + 2 * AXIL_TIMEOUT);
+      expected_tick = core ? edge_a1 + 2 : first_tick + 2 * write_delay();
+      if (!write_fired || write_fire_tick != expected_tick)
+        fail($sformatf("the clear held %s was accepted at cycle %0d, not %0d", reason, write_fire_tick,
+                       expected_tick));
       s_axil_awvalid = 1'b0;
       s_axil_wvalid = 1'b0;
       axil_wait_response(1'b1);
-      $display("cycle %0d: clear presented at cycle %0d, the first after the reset, accepted at cycle %0d", tick,
-               first_tick, write_fire_tick);
+      $display("cycle %0d: clear offered at cycle %0d and held %s, accepted at cycle %0d", tick, offered_tick, reason,
+               write_fire_tick);
     end else begin
       s_axil_araddr = ADDRESS_FRAMES_IN;
       s_axil_arvalid = 1'b1;
       do
         axil_step();
-      while (!read_fired && tick < first_tick + 2 * AXIL_TIMEOUT);
-      if (!read_fired || read_fire_tick != first_tick)
-        fail($sformatf("the read presented as the reset ended was accepted at cycle %0d, not %0d", read_fire_tick,
-                       first_tick));
+      while (!read_fired && tick < offered_tick + 2 * AXIL_TIMEOUT);
+      expected_tick = core ? edge_a1 + 2 : first_tick;
+      if (!read_fired || read_fire_tick != expected_tick)
+        fail($sformatf("the read held %s was accepted at cycle %0d, not %0d", reason, read_fire_tick, expected_tick));
       s_axil_arvalid = 1'b0;
       axil_wait_response(1'b0);
-      $display("cycle %0d: read presented at cycle %0d, the first after the reset, accepted at cycle %0d, FRAMES_IN %0d",
-               tick, first_tick, read_fire_tick, read_answer);
+      $display("cycle %0d: read offered at cycle %0d and held %s, accepted at cycle %0d, FRAMES_IN %0d", tick,
+               offered_tick, reason, read_fire_tick, read_answer);
     end
   endtask
 
@@ -1074,7 +1139,7 @@ module tdec_tb;
     $display("cycle %0d: 2000 idle cycles, nothing came out", tick);
 
     // Reset each domain while idle
-    core_reset(6, 1'b0);
+    core_reset(6, 1'b1, 1'b0);
     wait_cycles(200);
     axil_reset(3, 1'b0);
     wait_cycles(1000);
@@ -1148,7 +1213,7 @@ module tdec_tb;
     sink_mode = SINK_STOP;
     wait_cycles(200);
     $display("cycle %0d: %s stalled at beat %0d", tick, frame_name(third), output_beat);
-    core_reset(6, 1'b0);
+    core_reset(6, 1'b0, 1'b0);
     sink_mode = SINK_RANDOM;
     wait_cycles(2000);
 
@@ -1389,37 +1454,113 @@ module tdec_tb;
   endtask
 
   task automatic run_reset_core();
+    bit on_axil_edge;
+    bit clear_after;
     int first;
     int second;
+    int resumed;
+    int cut;
     int last;
-    logic [31:0] data;
+    int stored;
 
-    // Hold the second frame part way in on odd runs
+    // Take R0 on an axil_clk edge on odd runs and between edges on even runs
+    on_axil_edge = clears_wanted % 2 == 1;
+    clear_after = clears_wanted % 2 == 0;
+
+    // Hold vector 0 part way in on odd runs, and keep a whole frame waiting on even runs
     first = send(VECTOR_RANDOM);
-    second = send(VECTOR_ONE);
     if (clears_wanted % 2 == 1) begin
+      second = send(VECTOR_RANDOM);
       source_pause_frame = second;
-      source_pause_beat = 100;
+      source_pause_beat = RESUMED_BEAT;
+    end else begin
+      second = send(VECTOR_ONE);
     end
-    wait_stored(first);
+
+    // Clear while the first frame loads, so that the counters hold it at the reset
     for (int index = 0; index < clears_wanted; index++) begin
-      wait_cycles(300);
       clear_counters();
       read_counters($sformatf("after clear %0d", index + 1));
     end
+    if (frames[first].stored)
+      fail("the first frame was stored before the last clear");
+    wait_stored(first);
     wait_cycles(3000);
     if (clears_wanted % 2 == 0 && !frames[second].stored)
       fail("the second frame is not waiting in its buffer");
+    stored = frames[first].stored + frames[second].stored;
 
-    // Leave a read response pending across the reset
+    // Reset with a read of FRAMES_IN taken at A0, its response held across the reset
     s_axil_rready = 1'b0;
-    axil_read(ADDRESS_FRAMES_IN, data);
-    core_reset(6, clears_wanted % 2 == 0);
-    source_pause_frame = -1;
-    wait_cycles(1000);
+    core_reset_begin(on_axil_edge, 1'b1);
+    axil_step();
+    s_axil_arvalid = 1'b0;
+    if (!read_fired || read_fire_tick != edge_a0)
+      fail($sformatf("the read offered for A0 at cycle %0d was not accepted there", edge_a0));
+    fork
+      core_reset_end(7);
+      begin
+        axil_wait_response(1'b0);
+        $display("cycle %0d: read of FRAMES_IN accepted at A0, cycle %0d, R0 + %0d, returned %0d", tick,
+                 read_fire_tick, read_fire_tick - edge_r0, read_answer);
+        if (read_answer == 0 || read_answer != stored)
+          fail($sformatf("the read accepted at A0 returned FRAMES_IN %0d, not the %0d frames stored before the reset",
+                         read_answer, stored));
 
-    // Decode a new frame, then clear once
+        // Resume the held frame from beat 100 as a new frame
+        if (clears_wanted % 2 == 1) begin
+          source_pause_frame = -1;
+          resumed = send(VECTOR_RESUMED);
+        end
+
+        // Offer the next access during the reset and hold it
+        hold_access(clear_after, 1'b1, 0);
+      end
+    join
+    $display("cycle %0d: slave checked closed after A0 at cycle %0d up to A1 at cycle %0d, %0d errors so far", tick,
+             edge_a0, edge_a1, errors);
+
+    // Check the resumed frame and its counts
+    if (clears_wanted % 2 == 1) begin
+      wait_stored(resumed);
+      $display("cycle %0d: resumed frame began at cycle %0d, R1 + %0d", tick, frames[resumed].first_tick,
+               frames[resumed].first_tick - edge_r1);
+      wait_cycles(20);
+      expect_register(ADDRESS_FRAMES_IN, 32'h1, "after the resumed frame was stored");
+      expect_register(ADDRESS_FRAMING_ERRORS, 32'h1, "after the resumed frame was stored");
+      wait_done(resumed);
+      wait_cycles(20);
+      expect_register(ADDRESS_FRAMES_OUT, 32'h1, "after the resumed frame");
+      expect_register(ADDRESS_LAST_STATUS, {16'h0, expect_status[VECTOR_RESUMED]}, "after the resumed frame");
+      if (!frames[resumed].done || frames[resumed].mismatches != 0 || !expect_status[VECTOR_RESUMED][FRAME_EARLY])
+        fail($sformatf("the resumed frame did not come out as vector %0d with EARLY set", VECTOR_RESUMED));
+      else
+        $display("cycle %0d: resumed frame out as one frame, %0d beats from beat %0d of vector %0d, status %04h",
+                 tick, frames[resumed].length, RESUMED_BEAT, VECTOR_RANDOM, expect_status[VECTOR_RESUMED]);
+    end
+
+    // Cut a frame with a beat taken at R0, and send it again during the reset
+    cut = send(VECTOR_ZERO);
+    while (!(source_frame == cut && source_beat >= 40))
+      @(negedge clk);
+    core_reset_begin(!on_axil_edge, 1'b0);
+    wait_cycles(2);
     last = send(VECTOR_ZERO);
+    core_reset_end(6);
+    if (reset_beat_frame != cut)
+      fail($sformatf("no beat of %s was accepted at R0, cycle %0d", frame_name(cut), edge_r0));
+    else if (!frames[cut].dropped)
+      fail($sformatf("%s was not dropped with the beat accepted at R0", frame_name(cut)));
+    else
+      $display("cycle %0d: beat %0d of %s accepted at R0, cycle %0d, and dropped with its frame", tick,
+               reset_beat_index, frame_name(cut), edge_r0);
+    wait_stored(last);
+    if (frames[last].first_tick < edge_r1 + 4)
+      fail($sformatf("the first beat after the reset was accepted at cycle %0d, before R1 + 4", frames[last].first_tick));
+    $display("cycle %0d: first beat after the reset accepted at cycle %0d, R1 + %0d", tick, frames[last].first_tick,
+             frames[last].first_tick - edge_r1);
+
+    // Decode the frame sent again, then clear once
     wait_done(last);
     wait_cycles(20);
     read_counters("after the reset");
