@@ -200,8 +200,9 @@ Each of the five unit clock gates registers the reset from the second of
 those flops, so it opens for exactly the edges at which the core logic is
 reset, and every flop behind it sees at least one reset edge (every reset
 lasts two cycles or more). The register is needed because the gates sit at
-the clock root, ahead of the clock tree's insertion delay. After the tree is
-built, each of these reset flops is clocked from its gate's own clock net.
+the clock root, ahead of the clock tree's insertion delay. Each reset flop and
+the gate's enable logic are placed beside the gate before the tree is built,
+so the flop gets a leaf near the root.
 
 Modes and test
 --------------

@@ -73,39 +73,6 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts [format "Post-CTS: axil_clk %.1f ps behind clk at the fast corner" [expr {[mean_clock_arrival axil_clk fast] - [mean_clock_arrival clk fast]}]]
 
-# Move the enable logic and the reset flop of each root clock gate beside it.
-# The gates capture ENA at the clock root, so these paths must stay short.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder} {
-  set icg [$block findInst $gate/u_icg]
-  if {$icg eq "NULL"} {
-    utl::error FLW 933 "no clock gate $gate/u_icg"
-  }
-  lassign [$icg getLocation] x y
-  set rows 1
-  foreach inst [$block getInsts] {
-    if {$inst eq $icg || ![string match "$gate/*" [$inst getName]]} {
-      continue
-    }
-    $inst setLocation $x [expr {$y + $rows * $row_height}]
-    $inst setPlacementStatus PLACED
-    incr rows
-  }
-  puts "Post-CTS: [expr {$rows - 1}] cells of $gate moved beside its clock gate"
-
-  # Clock the gate's reset flop from the gate's own clock net. As a leaf of
-  # the tree it launched about 550 ps after the gate's clock, which left its
-  # path to ENA 200 ps short.
-  set gate_clock [[$icg findITerm CLK] getNet]
-  foreach inst [$block getInsts] {
-    if {[string match "$gate/reset_hold*" [$inst getName]]} {
-      set clock_pin [$inst findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $gate_clock
-      puts "Post-CTS: [$inst getName] clocked from [$gate_clock getName]"
-    }
-  }
-}
 detailed_placement
 estimate_parasitics -placement
 

@@ -42,3 +42,27 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "Pre-CTS: [dict size $::sram_clock_nets] SRAM clock pins disconnected"
+
+# Move the enable logic and the reset flop of each root clock gate beside it.
+# The gates capture ENA at the clock root, so these paths must stay short.
+# Moved before the tree, the reset flop gets a leaf near the root. Moved
+# after it, it kept a far leaf, launched 820 ps after the clock root and
+# missed ENA by 200 ps.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder} {
+  set icg [$block findInst $gate/u_icg]
+  if {$icg eq "NULL"} {
+    utl::error FLW 933 "no clock gate $gate/u_icg"
+  }
+  lassign [$icg getLocation] x y
+  set rows 1
+  foreach inst [$block getInsts] {
+    if {$inst eq $icg || ![string match "$gate/*" [$inst getName]]} {
+      continue
+    }
+    $inst setLocation $x [expr {$y + $rows * $row_height}]
+    $inst setPlacementStatus PLACED
+    incr rows
+  }
+  puts "Pre-CTS: [expr {$rows - 1}] cells of $gate moved beside its clock gate"
+}
