@@ -110,12 +110,16 @@ views:
 # project's own checks. Sign-off failures do not stop the own checks.
 SIGNOFF_LOG := build/signoff.log
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	tail -1 $(SIGNOFF_LOG); \
 	exit $$status

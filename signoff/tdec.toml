@@ -3,6 +3,9 @@
 include = ["signoff/tdec.limits.toml", "signoff/tdec.power.toml"]
 design = "design.json"
 
+# 61,000 cells flat, with ten gate-level bench runs from four starts on each netlist
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/tdec/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tdec/base/6_final.odb"
