@@ -418,6 +418,7 @@ module tdec_tb;
   longint edge_a1 = -1;
   bit core_reset_low = 1'b0;
   bit ports_closed = 1'b0;
+  bit reset_acted = 1'b0;
   int reset_beat_frame = -1;
   int reset_beat_index = -1;
   logic [7:0] busy_history = '0;
@@ -855,10 +856,17 @@ module tdec_tb;
   // Sample every port before each rising edge
   always @(posedge strobe) begin
     watch_core_reset();
-    watch_input();
-    watch_frame_start();
-    watch_output();
-    watch_busy();
+
+    // Judge the core ports only after the power-up R0 edge. Before it they
+    // still hold the power-up values of their flops.
+    if (reset_acted) begin
+      watch_input();
+      watch_frame_start();
+      watch_output();
+      watch_busy();
+    end
+    reset_acted = edge_r0 >= 0;
+
     if (axil_next)
       watch_axil();
     if (tick == edge_r0)
