@@ -98,7 +98,10 @@ requirements, made while the design was being built.
      - Sparse vertical M7 straps join M6 to M8. A macro grid joins the
        fakeram M4 supply pins to M5.
      - The CI flow run through global placement, which fails on an
-       unconnected supply. The IR-drop run follows with routing.
+       unconnected supply, and the static IR-drop check of ``make signoff``
+       (``signoff`` group layout, check ``ir``) with the bump feed points of
+       ``signoff/tdec.power.toml``. The IR-drop check has not yet run on a
+       routed design.
    * - 9
      - ``s_axis_tready`` and the AXI4-Lite readies come from flops, so they
        are still high in the first cycle of a core reset. A beat offered then

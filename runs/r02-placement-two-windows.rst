@@ -71,9 +71,10 @@ The worst setup path is the output handshake into the frame counter:
                    39.8   slack (MET)
 
 The hold misses are SRAM inputs before the clock tree and hold repair, which
-follow at the clock-tree stage. The picture ``tdec_placed.png`` shows the
-placement coloured by unit: inner array light blue, middle array green, outer
-array orange, loader and prefetch yellow, reorder pink, permutation networks
-and address generators violet, macros dark blue. The middle array spreads
+follow at the clock-tree stage. The placement picture of this run was
+replaced by that of run r06 (``tdec_global_route.png``), coloured the same
+way: inner array light blue, middle array green, outer array orange, loader
+and prefetch yellow, reorder pink, permutation networks and address
+generators violet, macros dark blue. The middle array spreads
 along the south edge under the pi2 and pi1 columns, since the channel between
 those columns holds only its permutation logic.

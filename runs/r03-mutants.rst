@@ -34,3 +34,23 @@ The first draw ran at commit 3234e08. Frame 9 (Es/N0 -6 dB, small LLRs) was
 then added to the workload run to move marginal decisions (commit 5b7ffcc),
 and the same draw ran again with the same four survivors. The two start-alpha
 mutants remain listed as misses of the top-level bench.
+
+Draw at commit 04c5b4d
+----------------------
+
+After the core-reset change the tool drew again (``make function``, which
+now also runs coverage). The bench caught 26 of 30 and 19 of 20. Four of the
+survivors are the ones above. The fifth is new:
+
+================================================== =========================================================
+mutant                                             reading
+================================================== =========================================================
+``tdec_clock_gate.sv:19``, ``u_cg_outer.reset_hold`` The outer array's clock gate stays open. Every register
+stuck at 1                                         behind it already has its own enable, so no output
+                                                   changes, and only power shows the fault. A check in the
+                                                   idle run that counts edges of the four gated clocks
+                                                   caught it, but it reads signals inside the design, which
+                                                   the sign-off's bench rules forbid, so it was not kept.
+                                                   Listed as a miss of the bench. The idle power check
+                                                   (``make own-power``) measures the same gate's effect.
+================================================== =========================================================

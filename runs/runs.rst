@@ -15,10 +15,21 @@ r02   3234e08  2       placement    +39.8     0.0          -10.9   not run    no
 r02b  8d4324b  2       placement    +24.0     0.0          -10.9   not run    none  not kept 10,350
 r04   8d4324b  2       clock tree   -170.0    -602.4       -45.4   not run    none  not kept not kept
 r04   8d4324b  2       global route -199.3    -9,653.2     -44.1   0          none  74,302   15,832
+r05a  c390d83  2       clock tree   -182.4    -282.8       -30.9   not run    none  not kept not kept
+r05a  c390d83  2       global route -116.1    -8,437.9     +13.2   0          none  not kept not kept
+r05b  04c5b4d  2       placement    +22.3     0.0          -10.8   not run    none  61,420   not kept
+r05b  04c5b4d  2       clock tree   -1.5      -1.5         -200.5  not run    none  not kept not kept
+r06   a03a5c9  2       clock tree   0.0       0.0          -33.0   not run    none  70,748   not kept
+r06   a03a5c9  2       global route -4.3      -6.5         -8.2    0          none  not kept not kept
+r06   a03a5c9  2       route, 1st   not run   not run      not run 0          26,041 not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
-``r03-mutants.rst``, ``r04-clock-tree.rst``.
+``r03-mutants.rst``, ``r04-clock-tree.rst``,
+``r05-clock-tree-and-reset.rst``, ``r06-first-route.rst``.
+
+Runs r05b and r06 share their synthesis and placement. The DRC column of a
+detailed-routing row is the router's own count after that iteration.
 
 CI
 --
@@ -29,3 +40,10 @@ passed in 33 minutes at 8 threads: model tests 13 passed, 0 failed;
 through placement, its checks, the flipped-macro case (rejected as it must
 be) and ``signoff --early`` (SIGNOFF PARTIAL, lock, placement, exceptions,
 constrained and sdc passed).
+
+``.ci/run`` on a clean clone of commit 8335f68 with an empty home folder
+passed in 30 minutes at 8 threads, while a flow run used 7 more: model tests
+13 passed, 0 failed; ``signoff`` design, bench, coverage and mutants passed
+(mutants 333 s); the flow through placement, its checks, the flipped-macro
+case and ``signoff --early`` (SIGNOFF PARTIAL). The clone had no ``shared``
+folder beside it, so ``signoff`` reported lock as not applicable there.

@@ -1,0 +1,56 @@
+r06: clock tree, global route and first detailed route
+======================================================
+
+The RTL of commit 04c5b4d (delayed core reset, flop-driven loader gate
+enable) was synthesized and placed at 7 threads, and the clock tree, global
+route and detailed route ran with the hooks of commit a03a5c9, which move
+each root gate's reset flop and enable logic beside the gate before the tree
+is built. Setup is at the slow corner and hold at the fast corner, with the
+flow's parasitics at each stage.
+
+================ ========= ========= ======== ===========================================
+stage            setup WNS setup TNS hold WNS notes
+================ ========= ========= ======== ===========================================
+synthesis        none      none      none     63,537 cells
+placement        +22.3     0.0       -10.8    61,420 cells, SLVT 16.4%, 52.4% of the core
+clock tree       0.0       0.0       -33.0    one setup endpoint before repair
+global route     -4.3      -6.5      -8.2     0 overflow, 467,628 um, 0 antenna violations
+================ ========= ========= ======== ===========================================
+
+The clock tree met setup, against -182 ps in r05a. Hold repair left
+``u_loader/beat[3]`` 33 ps short at the tree. After global routing three
+setup endpoints missed by up to 4.3 ps, all inputs from the stream port into
+the loader (``s_axis_tvalid`` to ``s_axis_tready`` and the beat counter),
+and two hold endpoints by up to 8.2 ps::
+
+    u_loader/s_axis_tready$_SDFF_PN0_/D  1651.1  1655.4  -4.3 (VIOLATED)
+    u_loader/beat[5]$_SDFFE_PP0P_/D      1650.4  1652.2  -1.9 (VIOLATED)
+    u_loader/beat[0]$_SDFFE_PP0P_/D      1650.3  1650.6  -0.4 (VIOLATED)
+
+The clock tree, from ``make own-clock-tree`` on the tree database:
+
+====== ======= ========= ===============
+clock  corner  skew      insertion
+====== ======= ========= ===============
+clk    slow    159 ps    647 to 806 ps
+clk    fast    145 ps    351 to 495 ps
+axil   slow    19 ps     682 to 701 ps
+axil   fast    10 ps     395 to 405 ps
+====== ======= ========= ===============
+
+Detailed routing
+----------------
+
+The router's first iteration took 63 minutes at 7 threads and 22 GB and
+left 26,041 violations, most of them on M2 (eol keep-out 6,795, recheck
+6,349, shorts 2,452)::
+
+    Viol/Layer    M1   V1    M2   V2    M3   V3   M4   V4   M5
+    EOL            0    0  1194    0   168    0   87    0    3
+    Metal Spacing 28    0   638    0  1264    0  386    0   47
+    Short          0    2  2452   96   401    6  237   10   22
+    eolKeepOut     0    0  6795    0   568    0  354    0    9
+
+Global routing put 38% of M2's capacity to use and 26% of M3's. The next
+run should move demand off M2 with a larger global-route adjustment there,
+judged at global route before detailed routing starts again.

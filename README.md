@@ -11,31 +11,37 @@ output and an AXI4-Lite register block.
 The documents are in `doc/`: the specification, the decoding algorithm, the
 interface (ports, registers and their behaviour) and the design review table.
 
-![Placed layout coloured by unit: inner array light blue, middle green, outer orange, macros dark blue](runs/tdec_placed.png)
+![Layout after global routing, coloured by unit: inner array light blue, middle green, outer orange, reorder pink, permutation logic violet, macros dark blue](runs/tdec_global_route.png)
 
 ## Status
 
-The design is not signed off. It has been taken through placement, and
-through the clock tree and global routing in trial runs that are not yet
-closed (run r04). Detailed routing, GDS and the sign-off run follow. Each
-figure names the run that gave it (records in `runs/`).
+The design is not signed off. The current RTL has been taken through the
+clock tree and global routing with timing nearly met (run r06), and its first
+detailed route was still converging when this was written. GDS, the hand-off
+views and the whole `signoff` run of `make signoff` have not yet been run on
+it. Each figure names the run that gave it (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | 1.0 ns, WNS no worse than -50 ps at placement | WNS +39.8 ps, TNS 0 | r02, commit 3234e08 |
-| frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 5b7ffcc |
-| latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 5b7ffcc |
-| placed cells | about 48,000 | 61,314 | r02 |
-| outline | about 1.6:1, 53% starting utilization | 209.7 x 131.2 um core, 52.9% | r02 |
-| SLVT share | at most 35% of cells | 16.2% | r02 |
-| bench | every run passes against the model | 10 of 10 runs | `signoff --only bench`, commit 5b7ffcc |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants`, commit 5b7ffcc |
-| coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit 3234e08 |
-| clock tree | setup WNS not negative, hold not negative | setup -170 ps (five root clock-gate enables, fixed in RTL since), hold -45 ps | r04, commit 8d4324b |
-| global route | no overflow | 0 overflow | r04 |
-| idle power | at most 15% of full load | 32.4% (listed in `signoff/pending`) | `make own-power`, commit e6f5c94 |
-| starting utilization | 53% | 52.93% | `make own-utilization` |
-| scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` |
+| core clock, slow corner, placed | WNS no worse than -50 ps at placement | WNS +22.3 ps, TNS 0 | r05b, commit 04c5b4d |
+| core clock after the tree | setup and hold not negative | setup 0.0 ps, hold -33.0 ps (one loader input) | r06, commit a03a5c9 |
+| core clock after global route | setup and hold not negative | setup -4.3 ps (three loader inputs), hold -8.2 ps (two endpoints) | r06 |
+| global route | no overflow | 0 overflow, 0 antenna violations | r06 |
+| detailed route | no violations | 26,041 after the first iteration, still running | r06 |
+| frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
+| latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
+| placed cells | about 48,000 | 61,420 | r05b |
+| outline | about 1.6:1, 53% starting utilization | 209.8 x 131.2 um core, 53.0% at the floorplan | r05b |
+| SLVT share | at most 35% of cells | 15.3% | `make own-slvt` on r06's tree |
+| bench | every run passes against the model | 10 of 10 runs | `make function`, commit 04c5b4d |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `make function`, commit 04c5b4d |
+| coverage | 90% of lines and branches | passed | `make function`, commit 04c5b4d |
+| clock tree | skew and insertion reported | clk skew 159 ps slow, 145 ps fast | `make own-clock-tree` on r06 |
+| idle power | at most 15% of full load | IDLE_FIGURE | IDLE_RUN |
+| starting utilization | 53% | 52.95% | `make own-utilization` on r06 |
+| scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` on r06's tree |
+| reset | no control output unknown after reset | 26 of 26 known | `make own-reset`, commit 04c5b4d |
+| register fanout | at most 32 loads in the routed netlist | not yet measured on a routed netlist | |
 
 The specification's limits file carries the four-window bounds of 11,500 and
 11,600 cycles.
@@ -58,8 +64,10 @@ use and fails if a tool is missing.
 | `make model-vectors` | regenerates `tests/cases/` from the model |
 | `make unit` | SISO array unit tests against the model's window traces |
 | `make bench` | the top-level bench under Verilator, every run |
-| `make function` | `signoff` lock, design, bench and mutants |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt` | the flow stages |
+| `make function` | `signoff` lock, design, bench, coverage and mutants |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
+| `make signoff` | the whole level: layout to GDS, views, the full `signoff` run and the own checks |
 | `make own`, `make own-fails` | the project's own checks, and each on its bad input |
 
 Make `build/` a link to a folder with space before you start, for example
