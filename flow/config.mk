@@ -72,6 +72,7 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TDEC_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TDEC_FLOW)/post_grt.tcl
 
 # Reports

@@ -51,6 +51,25 @@ left 26,041 violations, most of them on M2 (eol keep-out 6,795, recheck
     Short          0    2  2452   96   401    6  237   10   22
     eolKeepOut     0    0  6795    0   568    0  354    0    9
 
-Global routing put 38% of M2's capacity to use and 26% of M3's. The next
-run should move demand off M2 with a larger global-route adjustment there,
-judged at global route before detailed routing starts again.
+Global routing put 38% of M2's capacity to use and 26% of M3's, with the
+platform's adjustment of 0.25 on every layer. A trial from the same tree
+database with adjustments of 0.50 on M2 and 0.35 on M3 (``flow/fastroute.tcl``
+as ``PRE_GLOBAL_ROUTE_TCL``) moved demand up to M4:
+
+====== =================== ===================
+layer  demand, 0.25 (r06)  demand, trial
+====== =================== ===================
+M2     213,482             168,149
+M3     221,308             217,633
+M4     113,145             151,177
+M5     25,309              31,594
+M6     35,875              40,944
+====== =================== ===================
+
+The trial also had 0 overflow, 469,064 um of wire (+0.3%), setup WNS
+-6.5 ps over four endpoints and hold WNS -8.7 ps over three, against -4.3
+and -8.2 ps. The flow now uses these adjustments. Whether they shorten
+detailed routing has not been run.
+
+The r06 detailed route was stopped in its second iteration, at 18,939
+violations, when the session that ran it ended. No GDS was written.

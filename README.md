@@ -16,10 +16,10 @@ interface (ports, registers and their behaviour) and the design review table.
 ## Status
 
 The design is not signed off. The current RTL has been taken through the
-clock tree and global routing with timing nearly met (run r06), and its first
-detailed route was still converging when this was written. GDS, the hand-off
-views and the whole `signoff` run of `make signoff` have not yet been run on
-it. Each figure names the run that gave it (records in `runs/`).
+clock tree and global routing with timing nearly met (run r06). Its first
+detailed route did not finish, so no GDS, hand-off views or whole `signoff`
+run of `make signoff` exist yet. Each figure names the run that gave it
+(records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ it. Each figure names the run that gave it (records in `runs/`).
 | core clock after the tree | setup and hold not negative | setup 0.0 ps, hold -33.0 ps (one loader input) | r06, commit a03a5c9 |
 | core clock after global route | setup and hold not negative | setup -4.3 ps (three loader inputs), hold -8.2 ps (two endpoints) | r06 |
 | global route | no overflow | 0 overflow, 0 antenna violations | r06 |
-| detailed route | no violations | 26,041 after the first iteration, still running | r06 |
+| detailed route | no violations | 26,041 after the first iteration, not finished | r06 |
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
 | latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
 | placed cells | about 48,000 | 61,420 | r05b |
@@ -37,7 +37,7 @@ it. Each figure names the run that gave it (records in `runs/`).
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `make function`, commit 04c5b4d |
 | coverage | 90% of lines and branches | passed | `make function`, commit 04c5b4d |
 | clock tree | skew and insertion reported | clk skew 159 ps slow, 145 ps fast | `make own-clock-tree` on r06 |
-| idle power | at most 15% of full load | IDLE_FIGURE | IDLE_RUN |
+| idle power | at most 15% of full load | 32.4%, of which leakage is 17 points at the slow corner (listed in `signoff/pending`) | `make own-power` on r06's tree |
 | starting utilization | 53% | 52.95% | `make own-utilization` on r06 |
 | scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` on r06's tree |
 | reset | no control output unknown after reset | 26 of 26 known | `make own-reset`, commit 04c5b4d |
