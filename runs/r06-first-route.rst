@@ -71,5 +71,6 @@ The trial also had 0 overflow, 469,064 um of wire (+0.3%), setup WNS
 and -8.2 ps. The flow now uses these adjustments. Whether they shorten
 detailed routing has not been run.
 
-The r06 detailed route was stopped in its second iteration, at 18,939
-violations, when the session that ran it ended. No GDS was written.
+The r06 detailed route was stopped 60% into its second iteration, which
+had brought the count to 13,651 violations after 80 minutes. No GDS was
+written.

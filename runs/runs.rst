@@ -45,5 +45,6 @@ constrained and sdc passed).
 passed in 30 minutes at 8 threads, while a flow run used 7 more: model tests
 13 passed, 0 failed; ``signoff`` design, bench, coverage and mutants passed
 (mutants 333 s); the flow through placement, its checks, the flipped-macro
-case and ``signoff --early`` (SIGNOFF PARTIAL). The clone had no ``shared``
-folder beside it, so ``signoff`` reported lock as not applicable there.
+case and ``signoff --early`` (SIGNOFF PARTIAL). In the clone ``signoff``
+reported lock as not applicable, since the locked files that it compares
+against were not beside it.
