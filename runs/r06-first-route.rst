@@ -72,5 +72,5 @@ and -8.2 ps. The flow now uses these adjustments. Whether they shorten
 detailed routing has not been run.
 
 The r06 detailed route was stopped 60% into its second iteration, which
-had brought the count to 13,651 violations after 80 minutes. No GDS was
+had brought the count to 13,651 violations after about 60 minutes. No GDS was
 written.
