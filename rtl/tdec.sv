@@ -71,8 +71,6 @@ module tdec #(
   logic reorder_clk;
 
   // Loader
-  logic            loader_tvalid;
-  logic            loader_tready;
   logic [1:0]      chan_write_enable;
   logic [7:0]      chan_write_address;
   logic [63:0]     chan_write_data;
@@ -210,8 +208,6 @@ module tdec #(
     ports_open <= core_open;
   end
 
-  assign s_axis_tready = loader_tready && ports_open;
-  assign loader_tvalid = s_axis_tvalid && ports_open;
   assign m_axis_tvalid = reorder_tvalid && ports_open;
   assign m_axis_tlast = reorder_tlast && ports_open;
   assign m_axis_tuser = ports_open ? reorder_tuser : 16'd0;
@@ -251,7 +247,7 @@ module tdec #(
   tdec_clock_gate u_cg_loader (
     .clk         (clk),
     .rst_n       (reset_delay[1]),
-    .enable      (loader_tready),
+    .enable      (s_axis_tready),
     .test_enable (scan_en),
     .gated_clk   (loader_clk)
   );
@@ -270,9 +266,10 @@ module tdec #(
     .gated_clk      (loader_clk),
     .rst_n          (core_rst_n),
     .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tvalid  (loader_tvalid),
+    .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tready  (loader_tready),
+    .s_axis_tready  (s_axis_tready),
+    .core_open      (core_open),
     .write_enable   (chan_write_enable),
     .write_address  (chan_write_address),
     .write_data     (chan_write_data),

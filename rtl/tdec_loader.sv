@@ -9,6 +9,7 @@ module tdec_loader (
   input  logic            s_axis_tvalid,
   input  logic            s_axis_tlast,
   output logic            s_axis_tready,
+  input  logic            core_open,
 
   output logic [1:0]      write_enable,
   output logic [7:0]      write_address,
@@ -158,11 +159,14 @@ module tdec_loader (
   end
 
   // Accept while discarding or while the buffer to fill is free
+  // core_open closes the port from the first edge of a core reset, three
+  // cycles before rst_n reaches this unit, so that no beat is accepted into
+  // a loader about to be reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= discarding_next || !full_next[fill_buffer_next];
+      s_axis_tready <= core_open && (discarding_next || !full_next[fill_buffer_next]);
     end
   end
 

@@ -74,3 +74,14 @@ detailed routing has not been run.
 The r06 detailed route was stopped 60% into its second iteration, which
 had brought the count to 13,651 violations after about 60 minutes. No GDS was
 written.
+
+Loader inputs after r06
+-----------------------
+
+The three setup misses at global route run from ``s_axis_tvalid`` through
+the AND gate that closed the stream port during a core reset, then through
+the loader's accept logic to its ``s_axis_tready`` flop and beat counter.
+The commit after this run takes that gate out of both port paths: the
+loader's ready flop now closes itself on ``core_open``, with the same port
+levels from R0 (all ten bench runs pass). It has not yet been run through the
+flow.
