@@ -18,8 +18,10 @@ interface (ports, registers and their behaviour) and the design review table.
 The design is not signed off. The current RTL has been taken through the
 clock tree and global routing with timing nearly met (run r06). Its first
 detailed route did not finish, so no GDS, hand-off views or whole `signoff`
-run of `make signoff` exist yet. Each figure names the run that gave it
-(records in `runs/`).
+run of `make signoff` exist yet. Commit 02d5290 changed the loader's ready
+flop after r06, for the stream-port paths that r06 missed at global route,
+and has been through the bench and CI's placement only. Each figure names
+the run that gave it (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
