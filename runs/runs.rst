@@ -22,13 +22,16 @@ r05b  04c5b4d  2       clock tree   -1.5      -1.5         -200.5  not run    no
 r06   a03a5c9  2       clock tree   0.0       0.0          -33.0   not run    none  70,748   not kept
 r06   a03a5c9  2       global route -4.3      -6.5         -8.2    0          none  not kept not kept
 r06   a03a5c9  2       route, 1st   not run   not run      not run 0          26,041 not kept not kept
+r07   02d5290  2       placement    +63.6     0.0          -10.8   not run    none  61,199   not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r03-mutants.rst``, ``r04-clock-tree.rst``,
 ``r05-clock-tree-and-reset.rst``, ``r06-first-route.rst``.
 
-Runs r05b and r06 share their synthesis and placement. The DRC column of a
+Runs r05b and r06 share their synthesis and placement. Run r07 is the
+placement of CI's clean-clone run below, with the loader's ready flop closing
+on ``core_open`` (63,364 cells at synthesis). The DRC column of a
 detailed-routing row is the router's own count after that iteration.
 
 CI
@@ -48,3 +51,10 @@ passed in 30 minutes at 8 threads, while a flow run used 7 more: model tests
 case and ``signoff --early`` (SIGNOFF PARTIAL). In the clone ``signoff``
 reported lock as not applicable, since the locked files that it compares
 against were not beside it.
+
+``.ci/run`` on a clean clone of commit 02d5290 with an empty home folder
+passed in 32 minutes at 8 threads, alone on the machine: model tests 13
+passed; design, bench, coverage and mutants passed (26 of 30 and 19 of 20,
+the same five survivors); placement (run r07) with its checks, the
+flipped-macro case and ``signoff --early`` (SIGNOFF PARTIAL). The four-state
+reset check passed on that run's synthesized netlist.

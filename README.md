@@ -20,12 +20,12 @@ clock tree and global routing with timing nearly met (run r06). Its first
 detailed route did not finish, so no GDS, hand-off views or whole `signoff`
 run of `make signoff` exist yet. Commit 02d5290 changed the loader's ready
 flop after r06, for the stream-port paths that r06 missed at global route,
-and has been through the bench and CI's placement only. Each figure names
+and has been through the bench and CI's placement only (run r07). Each figure names
 the run that gave it (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -50 ps at placement | WNS +22.3 ps, TNS 0 | r05b, commit 04c5b4d |
+| core clock, slow corner, placed | WNS no worse than -50 ps at placement | WNS +63.6 ps, TNS 0 | r07, commit 02d5290 |
 | core clock after the tree | setup and hold not negative | setup 0.0 ps, hold -33.0 ps (one loader input) | r06, commit a03a5c9 |
 | core clock after global route | setup and hold not negative | setup -4.3 ps (three loader inputs), hold -8.2 ps (two endpoints) | r06 |
 | global route | no overflow | 0 overflow, 0 antenna violations | r06 |
