@@ -23,6 +23,8 @@ r06   a03a5c9  2       clock tree   0.0       0.0          -33.0   not run    no
 r06   a03a5c9  2       global route -4.3      -6.5         -8.2    0          none  not kept not kept
 r06   a03a5c9  2       route, 1st   not run   not run      not run 0          26,041 not kept not kept
 r07   02d5290  2       placement    +63.6     0.0          -10.8   not run    none  61,199   not kept
+r08   3608f32  2       clock tree   -0.7      -0.7         -21.8   not run    none  not kept not kept
+r08   3608f32  2       global route -4.0      -4.0         +15.0   0          none  not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -31,7 +33,11 @@ Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 
 Runs r05b and r06 share their synthesis and placement. Run r07 is the
 placement of CI's clean-clone run below, with the loader's ready flop closing
-on ``core_open`` (63,364 cells at synthesis). The DRC column of a
+on ``core_open`` (63,364 cells at synthesis). Run r08 took the same RTL
+through the clock tree and global route at 14 threads with the M2 and M3
+adjustments of ``flow/fastroute.tcl``: 0 overflow, 458,680 um of wire, M2
+demand 166,710, one setup endpoint 4.0 ps short
+(``u_loader/discarding``) and hold met. It was stopped there. The DRC column of a
 detailed-routing row is the router's own count after that iteration.
 
 CI

@@ -20,7 +20,8 @@ clock tree and global routing with timing nearly met (run r06). Its first
 detailed route did not finish, so no GDS, hand-off views or whole `signoff`
 run of `make signoff` exist yet. Commit 02d5290 changed the loader's ready
 flop after r06, for the stream-port paths that r06 missed at global route,
-and has been through the bench and CI's placement only (run r07). Each figure names
+and has been through the bench, CI's placement (run r07) and global routing
+(run r08), not yet detailed routing. Each figure names
 the run that gave it (records in `runs/`).
 
 | target | limit | measured | run |
@@ -29,6 +30,7 @@ the run that gave it (records in `runs/`).
 | core clock after the tree | setup and hold not negative | setup 0.0 ps, hold -33.0 ps (one loader input) | r06, commit a03a5c9 |
 | core clock after global route | setup and hold not negative | setup -4.3 ps (three loader inputs), hold -8.2 ps (two endpoints) | r06 |
 | global route | no overflow | 0 overflow, 0 antenna violations | r06 |
+| core clock after global route, current RTL | setup and hold not negative | setup -4.0 ps (one loader endpoint), hold +15.0 ps, 0 overflow | r08, commit 3608f32 |
 | detailed route | no violations | 26,041 after the first iteration, not finished | r06 |
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
 | latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
