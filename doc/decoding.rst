@@ -49,14 +49,14 @@ Each array runs a max-log-MAP recursion over its own trellis. A branch metric
 adds, for each bit that labels the transition, the bit's a priori or channel
 LLR if the bit is 0 and nothing if it is 1.
 
-===== ================================ ======================= ============================================
-array state before step               transition labels       branch metric
-===== ================================ ======================= ============================================
-inner s = x(n-1)                       a = a2(n), x = s xor a  (a = 0 ? A2(n) : 0) + (x = 0 ? C(n) : 0)
-middle s = m(j-1)                      a = a1(j), m = s xor a  (a = 0 ? A1(j) : 0) + (m = 0 ? AM(j) : 0)
-outer s = 2 u(t-1) + u(t-2)            u = u(t), next 2u + u(t-1),
-                                       c0 = c(2t), c1 = c(2t+1) (c0 = 0 ? B0(t) : 0) + (c1 = 0 ? B1(t) : 0)
-===== ================================ ======================= ============================================
+====== ================================ =========================== ============================================
+array  state before step                transition labels           branch metric
+====== ================================ =========================== ============================================
+inner  s = x(n-1)                       a = a2(n), x = s xor a      (a = 0 ? A2(n) : 0) + (x = 0 ? C(n) : 0)
+middle s = m(j-1)                       a = a1(j), m = s xor a      (a = 0 ? A1(j) : 0) + (m = 0 ? AM(j) : 0)
+outer  s = 2 u(t-1) + u(t-2)            u = u(t), next 2u + u(t-1),
+                                        c0 = c(2t), c1 = c(2t+1)    (c0 = 0 ? B0(t) : 0) + (c1 = 0 ? B1(t) : 0)
+====== ================================ =========================== ============================================
 
 Every state has two incoming and two outgoing transitions.
 
@@ -108,14 +108,14 @@ every compare.
 Metric bounds
 -------------
 
-The spread of the metrics of one step is bounded as follows, with |A| <= 127
-for a priori values and |C| <= 31 for channel LLRs.
+The spread of the metrics of one step is bounded as follows, with ``|A| <= 127``
+for a priori values and ``|C| <= 31`` for channel LLRs.
 
 * Two-state trellises (inner and middle): the spread after any step is at most
   the sum of the two input magnitudes, 158 for the inner array and 254 for the
   middle array, whatever the spread before it.
 * Four-state outer trellis: every state is reached from every other state
-  in two steps, and one step's branch metrics span at most |B0| + |B1| = 254,
+  in two steps, and one step's branch metrics span at most ``|B0| + |B1| = 254``,
   so the spread after two or more steps is at most 2 x 254 = 508.
 * Start values: the state-zero start puts every other state at -256. After
   the first step the spread is at most 256 + 254 = 510, and from the second
@@ -172,10 +172,13 @@ sub-window starts from beta at its end, local step 16i + 16:
 case                            array's first pass of the frame  later passes
 =============================== ================================ =========================================
 forward start, window 0         state zero: 0 for state 0, -256 for the others
+------------------------------- --------------------------------------------------------------------------
 forward start, window w > 0     all zero                         alpha at local step K of window w - 1,
                                                                  from the end of the array's previous pass
 backward start, last            window 3: all zero. Window w < 3: beta at local step 0 of window w + 1,
+------------------------------- --------------------------------------------------------------------------
 sub-window                      computed in the current pass
+------------------------------- --------------------------------------------------------------------------
 backward start, other           all zero                         beta at local step 16i + 16, computed in
 sub-windows                                                      the array's previous pass
 =============================== ================================ =========================================

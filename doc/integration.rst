@@ -60,16 +60,16 @@ Port budgets
 The block was built to these external delays, counted from the mean clock
 arrival at the block's registers.
 
-================================= ============ ==================
-ports                             clock        delay in and out
-================================= ============ ==================
-``s_axis_*`` (west)               ``clk``      450 ps
-``m_axis_*`` (east)               ``clk``      400 ps
-``stat_busy``, ``stat_frame_start`` ``clk``    500 ps
-``s_axil_*`` (north)              ``axil_clk`` 1,100 ps
-``rst_n``, ``axil_rst_n``         own clock    500 ps
-every port in scan shift          either       4,000 ps
-================================= ============ ==================
+=================================== ============ ==================
+ports                               clock        delay in and out
+=================================== ============ ==================
+``s_axis_*`` (west)                 ``clk``      450 ps
+``m_axis_*`` (east)                 ``clk``      400 ps
+``stat_busy``, ``stat_frame_start`` ``clk``      500 ps
+``s_axil_*`` (north)                ``axil_clk`` 1,100 ps
+``rst_n``, ``axil_rst_n``           own clock    500 ps
+every port in scan shift            either       4,000 ps
+=================================== ============ ==================
 
 Inputs are assumed driven by a BUFx2_ASAP7_75t_R, and outputs load 4 fF
 (10 fF on ``s_axil_*``).

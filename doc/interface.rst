@@ -182,24 +182,24 @@ The register block is an AXI4-Lite slave with an 8-bit byte address and 32-bit
 data. Address bits 1 and 0 are ignored. Reads of unmapped addresses return
 zero, writes to them are ignored, and every response is OKAY.
 
-======= ================== ===== =================================================
-address name               type  contents
-======= ================== ===== =================================================
-0x00    ``ID``             RO    0x54444543
-0x04    ``CONFIG``         RO    bits 7:0 window datapaths per array (2), bits 15:8
-                                 iterations (6), bits 31:16 frame bits (1024)
-0x08    ``STATUS``         RO    bit 0 busy, bit 1 buffer 0 holds a frame, bit 2
-                                 buffer 1 holds a frame, bit 3 decoding, bit 4
-                                 output pending
-0x0C    ``FRAMES_IN``      RO    frames whose last beat was stored
-0x10    ``FRAMES_OUT``     RO    frames whose last output beat was accepted
-0x14    ``FRAMING_ERRORS`` RO    frames with ``EARLY`` or ``LONG`` set, counted at
-                                 the last stored beat
-0x18    ``DISAGREE_FRAMES`` RO   frames output with ``AGREE`` clear
-0x1C    ``LAST_STATUS``    RO    bits 15:0 the status of the last frame output
-0x20    ``CONTROL``        WO    bit 0 ``CLEAR``: clear the four counters and
-                                 ``LAST_STATUS``. Reads as zero
-======= ================== ===== =================================================
+======= =================== ===== =================================================
+address name                type  contents
+======= =================== ===== =================================================
+0x00    ``ID``              RO    0x54444543
+0x04    ``CONFIG``          RO    bits 7:0 window datapaths per array (2), bits 15:8
+                                  iterations (6), bits 31:16 frame bits (1024)
+0x08    ``STATUS``          RO    bit 0 busy, bit 1 buffer 0 holds a frame, bit 2
+                                  buffer 1 holds a frame, bit 3 decoding, bit 4
+                                  output pending
+0x0C    ``FRAMES_IN``       RO    frames whose last beat was stored
+0x10    ``FRAMES_OUT``      RO    frames whose last output beat was accepted
+0x14    ``FRAMING_ERRORS``  RO    frames with ``EARLY`` or ``LONG`` set, counted at
+                                  the last stored beat
+0x18    ``DISAGREE_FRAMES`` RO    frames output with ``AGREE`` clear
+0x1C    ``LAST_STATUS``     RO    bits 15:0 the status of the last frame output
+0x20    ``CONTROL``         WO    bit 0 ``CLEAR``: clear the four counters and
+                                  ``LAST_STATUS``. Reads as zero
+======= =================== ===== =================================================
 
 The counters are 32 bits wide and wrap around. A write acts on ``CONTROL``
 only where ``s_axil_wstrb[0]`` is set.

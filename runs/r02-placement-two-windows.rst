@@ -7,18 +7,18 @@ placement at 4 threads, with the flow's SDC (scan_en free, ideal clocks,
 5% OCV and 30 ps setup uncertainty). The timing below is from
 ``flow/report_paths.tcl`` on ``3_place.odb`` with placement parasitics.
 
-======================================== ==================
-figure                                   value
-======================================== ==================
-core (width x height)                    209.7 x 131.2 um
+========================================= ==================
+figure                                    value
+========================================= ==================
+core (width x height)                     209.7 x 131.2 um
 starting utilization (scan cells, macros) 52.9%
-placed cells                             61,314
-clock gates                              787
-SLVT share                               16.2%
-setup WNS, slow corner                   +39.8 ps
-setup TNS, slow corner                   0
-hold WNS, fast corner (before the tree)  -10.9 ps
-======================================== ==================
+placed cells                              61,314
+clock gates                               787
+SLVT share                                16.2%
+setup WNS, slow corner                    +39.8 ps
+setup TNS, slow corner                    0
+hold WNS, fast corner (before the tree)   -10.9 ps
+========================================= ==================
 
 Compared with the four-window placement of the same flow (77,591 cells,
 setup WNS -338 ps), the worst path of that run ran from a ``clk`` flop

@@ -42,15 +42,15 @@ After the core-reset change the tool drew again (``make function``, which
 now also runs coverage). The bench caught 26 of 30 and 19 of 20. Four of the
 survivors are the ones above. The fifth is new:
 
-================================================== =========================================================
-mutant                                             reading
-================================================== =========================================================
+==================================================== =========================================================
+mutant                                               reading
+==================================================== =========================================================
 ``tdec_clock_gate.sv:19``, ``u_cg_outer.reset_hold`` The outer array's clock gate stays open. Every register
-stuck at 1                                         behind it already has its own enable, so no output
-                                                   changes, and only power shows the fault. A check in the
-                                                   idle run that counts edges of the four gated clocks
-                                                   caught it, but it reads signals inside the design, which
-                                                   the sign-off's bench rules forbid, so it was not kept.
-                                                   Listed as a miss of the bench. The idle power check
-                                                   (``make own-power``) measures the same gate's effect.
-================================================== =========================================================
+stuck at 1                                           behind it already has its own enable, so no output
+                                                     changes, and only power shows the fault. A check in the
+                                                     idle run that counts edges of the four gated clocks
+                                                     caught it, but it reads signals inside the design, which
+                                                     the sign-off's bench rules forbid, so it was not kept.
+                                                     Listed as a miss of the bench. The idle power check
+                                                     (``make own-power``) measures the same gate's effect.
+==================================================== =========================================================

@@ -5,30 +5,30 @@ Each row is one flow run. Slack is in ps, at the slow corner for setup and
 the fast corner for hold; placement figures use placement parasitics and
 ideal clocks. Area is the standard-cell area in um2.
 
-===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
-run   commit   windows stage        WNS       TNS          hold    overflow   DRC   cells    area
-===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
-r01   4448dc9  4       synthesis    none      none         none    none       none  78,960   11,272
-r01   b8cebb1  2       synthesis    none      none         none    none       none  63,401   9,172
-r02a  4448dc9  4       placement    -338.0    -348,401.6   -10.1   not run    none  77,591   not kept
-r02   3234e08  2       placement    +39.8     0.0          -10.9   not run    none  61,314   10,350
-r02b  8d4324b  2       placement    +24.0     0.0          -10.9   not run    none  not kept 10,350
-r04   8d4324b  2       clock tree   -170.0    -602.4       -45.4   not run    none  not kept not kept
-r04   8d4324b  2       global route -199.3    -9,653.2     -44.1   0          none  74,302   15,832
-r05a  c390d83  2       clock tree   -182.4    -282.8       -30.9   not run    none  not kept not kept
-r05a  c390d83  2       global route -116.1    -8,437.9     +13.2   0          none  not kept not kept
-r05b  04c5b4d  2       placement    +22.3     0.0          -10.8   not run    none  61,420   not kept
-r05b  04c5b4d  2       clock tree   -1.5      -1.5         -200.5  not run    none  not kept not kept
-r06   a03a5c9  2       clock tree   0.0       0.0          -33.0   not run    none  70,748   not kept
-r06   a03a5c9  2       global route -4.3      -6.5         -8.2    0          none  not kept not kept
+===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
+run   commit   windows stage        WNS       TNS          hold    overflow   DRC    cells    area
+===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
+r01   4448dc9  4       synthesis    none      none         none    none       none   78,960   11,272
+r01   b8cebb1  2       synthesis    none      none         none    none       none   63,401   9,172
+r02a  4448dc9  4       placement    -338.0    -348,401.6   -10.1   not run    none   77,591   not kept
+r02   3234e08  2       placement    +39.8     0.0          -10.9   not run    none   61,314   10,350
+r02b  8d4324b  2       placement    +24.0     0.0          -10.9   not run    none   not kept 10,350
+r04   8d4324b  2       clock tree   -170.0    -602.4       -45.4   not run    none   not kept not kept
+r04   8d4324b  2       global route -199.3    -9,653.2     -44.1   0          none   74,302   15,832
+r05a  c390d83  2       clock tree   -182.4    -282.8       -30.9   not run    none   not kept not kept
+r05a  c390d83  2       global route -116.1    -8,437.9     +13.2   0          none   not kept not kept
+r05b  04c5b4d  2       placement    +22.3     0.0          -10.8   not run    none   61,420   not kept
+r05b  04c5b4d  2       clock tree   -1.5      -1.5         -200.5  not run    none   not kept not kept
+r06   a03a5c9  2       clock tree   0.0       0.0          -33.0   not run    none   70,748   not kept
+r06   a03a5c9  2       global route -4.3      -6.5         -8.2    0          none   not kept not kept
 r06   a03a5c9  2       route, 1st   not run   not run      not run 0          26,041 not kept not kept
-r07   02d5290  2       placement    +63.6     0.0          -10.8   not run    none  61,199   not kept
-r08   3608f32  2       clock tree   -0.7      -0.7         -21.8   not run    none  not kept not kept
-r08   3608f32  2       global route -4.0      -4.0         +15.0   0          none  not kept not kept
-r09   ce1311f  2       clock tree   -0.7      -0.7         -21.8   not run    none  not kept not kept
-r09   ce1311f  2       global route -4.0      -4.0         +15.0   0          none  not kept not kept
-r09   4e39b5d  2       route, ECO   +34.0     0.0          -35.1   0          5     70,430   15,872
-===== ======== ======= ============ ========= ============ ======= ========== ===== ======== =========
+r07   02d5290  2       placement    +63.6     0.0          -10.8   not run    none   61,199   not kept
+r08   3608f32  2       clock tree   -0.7      -0.7         -21.8   not run    none   not kept not kept
+r08   3608f32  2       global route -4.0      -4.0         +15.0   0          none   not kept not kept
+r09   ce1311f  2       clock tree   -0.7      -0.7         -21.8   not run    none   not kept not kept
+r09   ce1311f  2       global route -4.0      -4.0         +15.0   0          none   not kept not kept
+r09   4e39b5d  2       route, ECO   +34.0     0.0          -35.1   0          5      70,430   15,872
+===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r03-mutants.rst``, ``r04-clock-tree.rst``,
