@@ -40,6 +40,11 @@ SIGNOFF_CONFIG ?= signoff/tdec.toml
 # DFFHQx4 has no scan twin, and banning it leaves Yosys with DFFHQN flops.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Fillers and decaps in RVT only. The platform adds its SLVT decaps too,
+# which leak in the idle state.
+FLOW_FILL := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
+	DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
@@ -48,6 +53,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	FILL_CELLS="$(FLOW_FILL)" \
 	$(FLOW_ARGS)
 
 .PHONY: synth floorplan place cts grt route finish
@@ -96,6 +102,12 @@ ci-flow: place
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# IR-drop feed points of the bump model, on the floorplan's M9 straps. The
+# result, signoff/tdec.power.toml, is committed.
+.PHONY: ir-sources
+ir-sources:
+	openroad -python -no_splash -exit scripts/ir_sources.py $(FLOW_RESULTS)/2_floorplan.odb signoff/tdec.power.toml
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC.
 # Each Liberty view is written in a session of its own corner.

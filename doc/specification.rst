@@ -245,20 +245,20 @@ M7, because the macros block only M1 to M4. At least 5 um is kept free in front
 of every macro pin edge for the hold buffers that the fakeram inputs need. The
 register block sits at the north centre and the sequencer at the centre.
 
-============= ========================================
-pin group     edge
-============= ========================================
-LLR stream    west
-decoded       east
+=============== ========================================
+pin group       edge
+=============== ========================================
+LLR stream      west
+decoded         east
 stream and
 status
-AXI4-Lite,    north
+AXI4-Lite,      north
 ``axil_clk``,
 ``axil_rst_n``
-``clk``,      south, centre
+``clk``,        south, centre
 ``rst_n``
-scan          south
-============= ========================================
+scan            south
+=============== ========================================
 
 Signals use M1 to M7. M8 and M9 carry power only.
 
@@ -266,8 +266,10 @@ The outline follows from the measured area. After the scan swap the
 standard cells take 10,346 um2 and the macros 4,213 um2 (eight fakeram7_256x32
 at 8.36 x 42 um and two fakeram_256x64 at 16.72 x 42 um). At 53% starting
 utilization and 1.6:1 this gives a core of 209.68 x 131.22 um (52.9% once the
-width is snapped to the placement sites), inside a die of 211.84 x 133.38 um. Each macro column is two macros, 84 um tall, which
-leaves 23.6 um above and below it. The logic width left between the columns is
+width is snapped to the placement sites), inside a die of 211.84 x 133.38 um. Each macro column is two macros 2.16 um
+apart, 86.16 um tall, which leaves 22.5 um above and below it. The gap keeps
+the M4 supply pins of the two macros apart, since abutted macros left the
+router spacing violations at the join that it never cleared. The logic width left between the columns is
 shared among the four bands in proportion to their cell area, with at least
 16 um per band so that every row beside a macro is long enough for its taps.
 These figures come from run r09 (the frozen RTL of commit 02d5290).
@@ -278,10 +280,11 @@ item                                      value
 core                                      209.68 x 131.22 um
 die                                       211.84 x 133.38 um
 starting utilization                      52.9%
-macro column height                       84 um
-space above and below each column         23.6 um
+macro column height                       86.16 um
+gap between the macros of a column        2.16 um
+space above and below each column         22.5 um
 keep-out in front of each macro pin edge  5 um
-M7 tracks taken by power straps           200 of 3,310 (6.0%)
+M7 tracks taken by power straps           400 of 3,310 (12.1%)
 scan chains                               15 of 1,076 or 1,077 flops, one of 37
 ========================================= ======================
 
@@ -292,3 +295,22 @@ The grid has M1 and M2 rails, M5 and M6 straps, sparse vertical M7 straps, and
 M8 and M9 straps that carry power only. M6 and M8 both run horizontally, so the
 M7 straps join the upper mesh to the lower one. A macro grid joins the fakeram
 M4 supply pins to M5. The block's supply pins are its M9 straps.
+
+===== =========== ========= ======== ==========================
+layer direction   width um  pitch um  note
+===== =========== ========= ======== ==========================
+M1    horizontal  0.018     0.54     rails on the rows
+M2    horizontal  0.018     0.54     rails on the rows
+M5    vertical    0.12      5.4
+M6    horizontal  0.288     5.4
+M7    vertical    0.544     10.8     joins M6 to M8
+M8    horizontal  2.0       5.4      power only
+M9    vertical    2.0       5.4      power only, block pins
+===== =========== ========= ======== ==========================
+
+The pitch is that of one VDD and VSS pair. M8 and M9 take the widest strap
+that the kit allows and cover three quarters of their layer, because they
+carry the current across the block from the bumps. In run r09, with 1.6 um
+straps on a 10.8 um pitch and M7 on a 21.6 um pitch, the drop reached 4.37% on
+VSS, about 12 mV of it across M9 and M8 and about 8 mV along the M6 straps
+between an SRAM and the nearest M7 strap.

@@ -13,6 +13,18 @@ foreach inst [$block getInsts] {
 if {[llength $gates] != 5} {
   utl::error FLW 912 "expected the five u_cg_* clock gates, found [llength $gates]"
 }
+
+# Size up the root gates
+# Each drives its whole branch from the clock root. The loader's gate, the
+# farthest from its registers, reached 327 ps of slew at the slow corner as
+# ICGx1 (run r09).
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+if {$strong_gate eq "NULL"} {
+  utl::error FLW 913 "no ICGx4_ASAP7_75t_L in the libraries"
+}
+foreach gate $gates {
+  $gate swapMaster $strong_gate
+}
 set gate_row ""
 foreach row [$block getRows] {
   set origin [$row getOrigin]

@@ -71,8 +71,12 @@ set band_widths [lmap area $band_areas {expr {$min_band + $spare * $area / $band
 puts "Macro placement: band widths [lmap width $band_widths {format %.1f $width}] um"
 
 # Centre the macro columns vertically
-set column_y [expr {$core_y0 + ($core_y1 - $core_y0 - 2 * $macro_height) / 2}]
-set upper_y [expr {$column_y + $macro_height}]
+# The two macros of a column stand 2.16 um apart. Abutted, their M4 supply
+# pins met at the join and left the router spacing violations it never
+# cleared (run r09).
+set stack_gap 2.16
+set column_y [expr {$core_y0 + ($core_y1 - $core_y0 - 2 * $macro_height - $stack_gap) / 2}]
+set upper_y [expr {$column_y + $macro_height + $stack_gap}]
 
 # Column positions
 set chan_x [expr {$core_x0 + [lindex $band_widths 0]}]

@@ -17,12 +17,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Sparse M7 straps join M6 to M8, which both run horizontally
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+# M7 straps join M6 to M8, which both run horizontally
+# At a 21.6 um pitch the M6 straps carried each SRAM's current up to 10 um
+# sideways to the nearest M7 strap, which added about 8 mV at the macros
+# (run r09), so the pitch is halved.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
 # Upper mesh, power only
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# M9 carries the current from the bumps across the block, so its straps,
+# and the M8 straps that spread it sideways, cover three quarters of each
+# layer at the widest strap the kit allows. At 1.6 um on a 10.8 um pitch the
+# drop across them alone was about 12 mV.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
 
 # Vias
 # pdngen's default cut arrays break the V6 and V8 spacing rules, so the
