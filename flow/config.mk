@@ -1,7 +1,7 @@
 # tdec flow settings
 
 TDEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TDEC_FLOW := $(TDEC_ROOT)/flow
+export TDEC_FLOW := $(TDEC_ROOT)/flow
 
 # Design
 export PLATFORM = asap7
@@ -63,20 +63,28 @@ export PRE_IO_PLACEMENT_TCL = $(TDEC_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TDEC_FLOW)/scan_stitch.tcl
 
 # Clock tree
+# The tree builder makes its delay chains of the root buffer. BUFx4 in place
+# of BUFx12 cuts the power of the chains on the ungated branches, which
+# toggle while the decoder idles (0.63 mW of the idle 2.18 mW in run r09).
+# Dummy loads are left out for the same reason.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                  -root_buf BUFx4_ASAP7_75t_L -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TDEC_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TDEC_FLOW)/post_cts.tcl
 
-# Repair hold 15 ps past zero, since flat timing at the chip level reads
-# hold inside a block a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 15
+# Repair hold 60 ps past zero. Hold read 50 ps better on the global routes
+# than once extracted (run r09), and flat timing at the chip level reads hold
+# inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 60
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TDEC_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TDEC_FLOW)/post_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Stop the router after 20 iterations. In r09 it reached 5 violations at the
 # fourth and changed nothing from there to the seventeenth, each iteration

@@ -46,6 +46,10 @@ set ::clock_tree_built 1
 source $::env(TDEC_SDC)
 estimate_parasitics -placement
 
+# Trim the tree builder's delay chains, then balance the port registers
+source $::env(TDEC_FLOW)/clock_trim.tcl
+source $::env(TDEC_FLOW)/port_balance.tcl
+
 # Delay the axil_clk root until its registers' mean arrival matches that of
 # clk at the slow corner. The chip balances the two clocks at the block pins,
 # and the few axil_clk registers otherwise get a tree about 450 ps shorter.
@@ -84,9 +88,13 @@ repair_timing_helper -setup
 
 # Bound the hold repair. After about 800 iterations it went on inserting one
 # buffer an iteration with no change in slack, so it is stopped at a share of
-# the instances (RSZ-0060) and what is left shows in the report below. At 4%
-# it stopped with 2,805 buffers and SRAM data inputs still 47 ps short.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
+# the instances (RSZ-0060) and what is left shows in the report below.
+# The tree's own round repairs to 15 ps. The global-route round repairs to
+# HOLD_SLACK_MARGIN on routed estimates, since at 60 ps here the repair ran
+# on for over 30 minutes without closing. In run r10 it also stuck at
+# -0.8 ps on one scan input and added one buffer an iteration, so it stops
+# at 1% of the instances.
+if {[catch {repair_timing_helper -hold -hold_margin 15 -max_buffer_percent 1} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }

@@ -1,5 +1,31 @@
 # After global routing
 
+# Repair on the global routes
+# The flow's own round is skipped (SKIP_INCREMENTAL_REPAIR), because its hold
+# repair cannot be bounded. In run r10 it closed all but one scan input after
+# about 600 iterations and 0.6% more area, then stuck 0.3 ps short of the
+# margin and went on adding one buffer an iteration. Here it stops at 1% of
+# the instances, and what is left shows below.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "Post-GRT: hold repair stopped at its buffer limit"
+}
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
 # Report timing on the global routes
 estimate_parasitics -global_routing
 report_tns
