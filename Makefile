@@ -17,6 +17,7 @@ help:
 	@echo "  route           global and detailed route"
 	@echo "  eco             the routed ECO again, then finish"
 	@echo "  finish          final report and GDS"
+	@echo "  ir-sources      IR-drop feed points from the floorplan's M9 straps"
 	@echo "  views           hand-off views of the routed block in build/views"
 	@echo "  signoff         finish, views, signoff and the own checks"
 	@echo "  check-placed    flow checks on the placed design"

@@ -10,6 +10,22 @@
 
 set trim_block [ord::get_db_block]
 
+# Take one buffer out of a clock net, its loads moving to its input net.
+# remove_buffers is not used, since a name that it does not find makes it
+# strip every buffer of the design.
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst getFirstOutput] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 proc trim_is_register {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match DFF* $master] || [string match SDF* $master]}]
@@ -129,11 +145,11 @@ foreach chain $chains {
   puts [format "Chain trim: %s, %d stages of %.1f ps, %d registers %.1f ps late, %d stages taken off" \
     [$first getName] $length $stage_delay [llength $sinks] $late $count]
   if {$count > 0} {
-    lappend trimmed {*}[lmap inst [lrange $chain end-[expr {$count - 1}] end] {string map {\\ {}} [$inst getName]}]
+    lappend trimmed {*}[lrange $chain end-[expr {$count - 1}] end]
   }
 }
-if {[llength $trimmed] > 0} {
-  remove_buffers {*}$trimmed
+foreach inst $trimmed {
+  bypass_buffer $inst
 }
 estimate_parasitics -placement
 puts [format "Chain trim: %d stages removed, clk registers now %.1f ps mean" \
