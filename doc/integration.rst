@@ -87,8 +87,9 @@ mode.
 Power
 -----
 
-The block's supply pins are its M9 straps, which carry power only, over M8
-straps and a mesh on M7, M6 and M5 down to the M1 and M2 rails. The fakeram
+The block's supply pins are its M9 straps, 2.0 um wide on a 5.4 um pitch
+for each VDD and VSS pair, which carry power only, over M8 straps of the same
+size and a mesh on M7, M6 and M5 down to the M1 and M2 rails. The fakeram
 macros connect through a grid on M4 and M5. Signals use M1 to M7.
 
 The static IR-drop analysis takes the chip's bumps to lie over the block on a
