@@ -196,7 +196,7 @@ readies low until the core logic is out of reset. A flop-driven reset also
 gives the reset tree a whole cycle, where the port budget of ``rst_n`` left
 half of one.
 
-Each of the five unit clock gates registers the reset from the second of
+Each of the seven unit clock gates registers the reset from the second of
 those flops, so it opens for exactly the edges at which the core logic is
 reset, and every flop behind it sees at least one reset edge (every reset
 lasts two cycles or more). The register is needed because the gates sit at
@@ -216,16 +216,25 @@ enables are driven by ``scan_en``.
 Clock gating
 ------------
 
-The three array clock gates and the loader and reorder gates sit next to the
-clock root. Every enable of these gates comes from flops, because an
-enable from a port would leave no time for the port's input budget at the
-root. The loader's gate is open while ``s_axis_tready`` is high, and a
-register-level gate inside it captures only accepted beats. With no frame in
-the decoder only the root, the sequencer, the loader's input stage, the
-counters and the register block are clocked. The
-SRAM clock pins hang on the ungated tree. Synthesis infers register-level
-gates (ICGx1, test enable on ``scan_en``) from the enables of the metric
-stores and buffers.
+The three array clock gates and the loader, reorder, prefetch and counter
+gates sit next to the clock root. Every enable of these gates comes from
+flops, because an enable from a port would leave no time for the port's input
+budget at the root. The loader's gate is open while ``s_axis_tready`` is high,
+and a register-level gate inside it captures only accepted beats.
+
+The prefetch's gate opens with the sequencer's start pulse and stays open
+until the prefetch has converted its last LLRs. The prefetch starts six cycles
+before the inner array's gate opens, so it cannot share that gate. The
+counters' gate opens for a stored frame, for a last output beat on offer and
+for either edge of a clear request, so that the clear's follower tracks the
+request both ways. It opens on the offered beat rather than the accepted one,
+because acceptance depends on ``m_axis_tready`` at the port.
+
+With no frame in the decoder the root, the sequencer, the loader's input
+stage, the address generators, the permutation networks and the register
+block are clocked. The SRAM clock pins hang on the ungated tree. Synthesis
+infers register-level gates (ICGx1, test enable on ``scan_en``) from the
+enables of the metric stores and buffers.
 
 Floorplan
 ---------

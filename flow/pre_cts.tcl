@@ -49,7 +49,7 @@ puts "Pre-CTS: [dict size $::sram_clock_nets] SRAM clock pins disconnected"
 # after it, it kept a far leaf, launched 820 ps after the clock root and
 # missed ENA by 200 ps.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder} {
+foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder u_cg_prefetch u_cg_counters} {
   set icg [$block findInst $gate/u_icg]
   if {$icg eq "NULL"} {
     utl::error FLW 933 "no clock gate $gate/u_icg"

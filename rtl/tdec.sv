@@ -69,6 +69,8 @@ module tdec #(
   logic outer_clk;
   logic loader_clk;
   logic reorder_clk;
+  logic prefetch_clk;
+  logic counters_clk;
 
   // Loader
   logic [1:0]      chan_write_enable;
@@ -90,6 +92,7 @@ module tdec #(
   logic            frame_long;
   logic            decoding;
   logic            prefetch_start;
+  logic            prefetch_busy;
   logic [8:0]      step;
   logic            inner_step_valid;
   logic            middle_step_valid;
@@ -185,6 +188,7 @@ module tdec #(
   logic            output_busy;
   logic            last_accept;
   logic            clear_request;
+  logic            clear_change;
   logic [31:0]     frames_in;
   logic [31:0]     frames_out;
   logic [31:0]     framing_errors;
@@ -260,6 +264,28 @@ module tdec #(
     .gated_clk   (reorder_clk)
   );
 
+  // Open the prefetch's gate from its start pulse until it is empty. It
+  // cannot share the inner array's gate, which opens six cycles after the
+  // prefetch has started.
+  tdec_clock_gate u_cg_prefetch (
+    .clk         (clk),
+    .rst_n       (reset_delay[1]),
+    .enable      (prefetch_start || prefetch_busy),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_clk)
+  );
+
+  // Open the counters' gate for a stored frame, a last output beat on offer
+  // and either edge of a clear. The offered beat stands in for the accepted
+  // one, which would bring m_axis_tready from its port to the clock root.
+  tdec_clock_gate u_cg_counters (
+    .clk         (clk),
+    .rst_n       (reset_delay[1]),
+    .enable      (stored || reorder_tlast || clear_change),
+    .test_enable (scan_en),
+    .gated_clk   (counters_clk)
+  );
+
   // Frame loader and channel buffers
   tdec_loader u_loader (
     .clk            (clk),
@@ -304,7 +330,7 @@ module tdec #(
   tdec_inner_prefetch #(
     .WINDOWS (WINDOWS)
   ) u_prefetch (
-    .clk          (clk),
+    .clk          (prefetch_clk),
     .rst_n        (core_rst_n),
     .start        (prefetch_start),
     .buffer       (frame_buffer),
@@ -313,7 +339,8 @@ module tdec #(
     .read_address (chan_read_address),
     .read_data_0  (chan_read_data[0]),
     .read_data_1  (chan_read_data[1]),
-    .llr          (inner_llr)
+    .llr          (inner_llr),
+    .busy         (prefetch_busy)
   );
 
   // Sequencer
@@ -793,7 +820,7 @@ module tdec #(
 
   // Counters and register block
   tdec_counters u_counters (
-    .clk             (clk),
+    .clk             (counters_clk),
     .rst_n           (core_rst_n),
     .clear_request   (clear_request),
     .frame_stored    (stored),
@@ -804,7 +831,8 @@ module tdec #(
     .frames_out      (frames_out),
     .framing_errors  (framing_errors),
     .disagree_frames (disagree_frames),
-    .last_status     (last_status)
+    .last_status     (last_status),
+    .clear_change    (clear_change)
   );
 
   tdec_regs #(

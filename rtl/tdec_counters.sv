@@ -14,7 +14,8 @@ module tdec_counters (
   output logic [31:0] frames_out,
   output logic [31:0] framing_errors,
   output logic [31:0] disagree_frames,
-  output logic [15:0] last_status
+  output logic [15:0] last_status,
+  output logic        clear_change
 );
 
   logic clear_seen;
@@ -27,6 +28,11 @@ module tdec_counters (
   end
 
   assign clear = clear_request && !clear_seen;
+
+  // Open the clock gate on either edge
+  // The follower is clocked only through the gate, so the request's fall must
+  // open it as well as its rise.
+  assign clear_change = clear_request != clear_seen;
 
   // Count the frame events, the clear winning
   always_ff @(posedge clk) begin

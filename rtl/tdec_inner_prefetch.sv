@@ -14,7 +14,8 @@ module tdec_inner_prefetch #(
   input  logic [63:0]     read_data_0,
   input  logic [63:0]     read_data_1,
 
-  output logic [3:0][5:0] llr
+  output logic [3:0][5:0] llr,
+  output logic            busy
 );
 
   localparam int RANGES = 4 / WINDOWS;
@@ -169,6 +170,12 @@ module tdec_inner_prefetch #(
       end
     end
   end
+
+  // Hold the clock gate open until the last stage is empty
+  // With the start pulse, these four flops cover every register that can
+  // change, because read_enable is only high with fetch_valid and
+  // output_valid only with output_active.
+  assign busy = active || fetch_valid || load_valid || output_active;
 
   function automatic logic [5:0] convert(input logic [5:0] value);
     return value == 6'b100000 ? 6'b100001 : value;
