@@ -272,23 +272,23 @@ scan            south
 Signals use M1 to M7. M8 and M9 carry power only.
 
 The outline follows from the measured area. After the scan swap the
-standard cells take 10,346 um2 and the macros 4,213 um2 (eight fakeram7_256x32
+standard cells take 10,380 um2 and the macros 4,213 um2 (eight fakeram7_256x32
 at 8.36 x 42 um and two fakeram_256x64 at 16.72 x 42 um). At 53% starting
-utilization and 1.6:1 this gives a core of 209.68 x 131.22 um (52.9% once the
-width is snapped to the placement sites), inside a die of 211.84 x 133.38 um. Each macro column is two macros 2.16 um
+utilization and 1.6:1 this gives a core of 209.90 x 131.22 um (53.0% once the
+width is snapped to the placement sites), inside a die of 212.06 x 133.38 um. Each macro column is two macros 2.16 um
 apart, 86.16 um tall, which leaves 22.5 um above and below it. The gap keeps
 the M4 supply pins of the two macros apart, since abutted macros left the
 router spacing violations at the join that it never cleared. The logic width left between the columns is
 shared among the four bands in proportion to their cell area, with at least
 16 um per band so that every row beside a macro is long enough for its taps.
-These figures come from run r09 (the frozen RTL of commit 02d5290).
+These figures come from run r11 (the RTL of commit 8a97c9f).
 
 ========================================= ======================
 item                                      value
 ========================================= ======================
-core                                      209.68 x 131.22 um
-die                                       211.84 x 133.38 um
-starting utilization                      52.9%
+core                                      209.90 x 131.22 um
+die                                       212.06 x 133.38 um
+starting utilization                      53.0%
 macro column height                       86.16 um
 gap between the macros of a column        2.16 um
 space above and below each column         22.5 um

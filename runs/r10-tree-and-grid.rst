@@ -80,3 +80,14 @@ iteration without end. Both rounds are now bounded at 1% of the instances
 global route at 0.0 ps on that input and many endpoints below the 60 ps
 margin. The routed ECO of ``flow/eco.tcl`` mends what is left after
 extraction.
+
+Detailed routing
+----------------
+
+The router's first iteration took 59 minutes at 14 threads, while test runs
+of two threads shared the machine, and left 23,183 violations (r09: 22,642
+in 46 minutes). The second
+iteration had reached 16,802 at its halfway point after 41 minutes when the
+run was stopped, because the RTL changed (run r11) and the route could not
+end before the records were due. So r10 has no routed figures, and none of
+its changes has been judged by ``signoff`` yet.

@@ -31,12 +31,16 @@ r09   4e39b5d  2       route, ECO   +34.0     0.0          -35.1   0          5 
 r10   ec28135  2       placement    +30.7     0.0          -10.9   not run    none   61,220   not kept
 r10   af187a4  2       clock tree   0.0       0.0          -45.7   not run    none   not kept not kept
 r10   af187a4  2       global route +1.7      0.0          0.0     0          none   66,675   not kept
+r10   2841c6c  2       route, 1st   not run   not run      not run 0          23,183 not kept not kept
+r11   8a97c9f  2       placement    +13.0     0.0          -10.8   not run    none   61,437   not kept
+r11   8a97c9f  2       clock tree   0.0       0.0          -20.1   not run    none   not kept not kept
+r11   8a97c9f  2       global route +7.8      0.0          +10.1   0          none   not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r03-mutants.rst``, ``r04-clock-tree.rst``,
 ``r05-clock-tree-and-reset.rst``, ``r06-first-route.rst``,
-``r09-routed.rst``, ``r10-tree-and-grid.rst``.
+``r09-routed.rst``, ``r10-tree-and-grid.rst``, ``r11-root-gates.rst``.
 
 Runs r05b and r06 share their synthesis and placement. Run r07 is the
 placement of CI's clean-clone run below, with the loader's ready flop closing

@@ -1,0 +1,62 @@
+r11: root gates for the counters and the inner prefetch
+=======================================================
+
+Run r10's tree database put the largest shares of idle clock power left on
+two ungated branches whose registers never change while the decoder idles:
+the counters (0.26 mW) and the inner prefetch (0.15 mW), at the typical
+corner with placement parasitics and r09's idle activity. Commit 8a97c9f
+gives each a root clock gate of its own. The counters' gate opens for a
+stored frame, a last beat on offer and either edge of a clear request. The
+prefetch's gate opens from its start pulse until it is empty. It cannot share
+the inner array's gate, which opens six cycles later.
+
+Run r11 took that RTL from synthesis at 12 threads with the flow of run r10
+(commits ec28135, af187a4 and 2841c6c), in a build folder of its own.
+
+Function
+--------
+
+``make function`` on commit 8a97c9f passed: lock, design, bench (ten runs,
+frame 21,494 cycles, latency 21,498 cycles, as before), coverage (865 of
+865 lines and 339 of 339 branches) and mutants (26 of 30 and 19 of 20, as
+before). The four-state reset check passed on the synthesized netlist::
+
+    PASS: 26 control output bits known for 64 cycles on 1_2_yosys.v
+
+A trace of the counters, the prefetch and every port, cycle by cycle, in all
+ten bench runs equalled the one of the RTL before the change. In the idle run
+the counters' gate was open for 15 of 4,364 cycles, all of them reset
+cycles.
+
+Layout
+------
+
+================ ========= ========= ======== ===========================================
+stage            setup WNS setup TNS hold WNS notes
+================ ========= ========= ======== ===========================================
+floorplan        none      none      none     52.98% starting utilization, 7 root gates
+placement        +13.0     0.0       -10.8    61,437 cells, SLVT 15.9%
+clock tree       0.0       0.0       -20.1    133 delay buffers, 20 stages trimmed
+global route     +7.8      0.0       +10.1    0 overflow, 451,825 um
+================ ========= ========= ======== ===========================================
+
+The outline follows the measured area: 10,380 um2 of cells after the scan
+swap and 4,213 um2 of macros give a core of 209.90 x 131.22 um and a die of
+212.06 x 133.38 um (``make own-utilization``: 52.98%). ``make check-placed``,
+``make check-floorplan`` and ``make early`` (SIGNOFF PARTIAL, 5 passed)
+passed on the placed design. Both new gates' enable logic
+was moved beside them before the tree, and after the tree's repair setup was
+met, so their enables reach the clock root in time. The port register
+balance put 63 cells below early port registers (258 registers from
+548-644 ps to 606-646 ps on the tree estimate). At global route, hold
+repair stopped at its 1% limit again (697 buffers) and left hold at
++10.1 ps, with every endpoint met at the flow's estimate::
+
+    Post-GRT: 0 setup and 0 hold endpoints violated
+
+Detailed routing has not started.
+
+The idle power of the new gates could not be judged on the tree database
+with r09's activity, since the clock nets below them have no activity of
+their own in that file and the timer clocks them at full rate. That needs
+the activity simulation of ``make own-power`` on r11's netlist.

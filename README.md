@@ -19,14 +19,21 @@ The design is not signed off. Run r09 took the RTL of commit 02d5290 from
 synthesis to a routed layout and GDS, and `signoff` ran on it in full and
 ended SIGNOFF FAIL. Setup is met. Hold misses by up to 35 ps on about 100
 endpoints at the fast corner, the static IR drop is 4.4% against 3%, and
-port-register skew and three clock-pin slews are over their limits. Most of
-the routing and DRC violations came from the routed ECO, whose parasitic
-extraction dropped the router's patch wires before the database was
-written; the ECO now extracts in a session of its own, and adds hold buffers
-and routes their nets, but it has not been run again to its end. Every
+port-register skew and three clock-pin slews are over their limits. Every
 failing check is listed in `signoff/pending` with its figure and cause.
-RTL freeze is not declared yet, since the idle power miss may still call
-for an RTL change. Each figure names the run that gave it (records in
+
+Runs r10 and r11 carry the fixes that r09 called for, and neither has been
+routed to the end yet. Run r10 (same RTL) adds a gap between the stacked
+macros, wider M8 and M9 straps and denser M7 straps, ICGx4 root gates, a
+clock tree whose delay chains are BUFx4 and are trimmed where they
+overshoot, a balance of the port registers, and a hold margin of 60 ps at
+global route with a routed ECO that mends what is left. It reached global
+route with setup +1.7 ps, hold 0.0 ps and no overflow, and its detailed
+route was stopped in its second iteration. Run r11 adds root clock gates
+for the counters and the inner prefetch (commit 8a97c9f), which pass the
+bench, coverage, mutants and the four-state reset check, and reached global
+route. RTL freeze is not declared, since the idle power of these gates is
+not measured yet. Each figure names the run that gave it (records in
 `runs/`).
 
 | target | limit | measured | run |
@@ -39,16 +46,16 @@ for an RTL change. Each figure names the run that gave it (records in
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
 | latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
 | cells | about 48,000 placed | 63,364 at synthesis, 70,430 routed with taps and hold buffers | r09 |
-| outline | about 1.6:1, 53% starting utilization | 209.7 x 131.2 um core, 211.8 x 133.4 um die, 52.9% at the floorplan | r09 |
+| outline | about 1.6:1, 53% starting utilization | 209.9 x 131.2 um core, 212.1 x 133.4 um die, 52.98% at the floorplan | r11 |
 | SLVT share | at most 35% of cells | 9.0% | `make own-slvt` on r09 |
 | bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r09 |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `signoff` on r09 |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff` on r09 |
-| clock tree | skew and insertion reported | clk skew 169 ps slow, 152 ps fast | `make own-clock-tree` on r09 |
+| clock tree | skew and insertion reported | clk skew 169 ps slow, 152 ps fast (r09); 133 ps slow, 103 ps fast on the tree database (r10) | `make own-clock-tree` on r09 and on r10's tree |
 | idle power | at most 15% of full load | 19.2% typical, 29.7% slow (listed in `signoff/pending`) | `make own-power` on r09 |
-| starting utilization | 53% | 52.91% | `make own-utilization` on r09 |
+| starting utilization | 53% | 52.91% (r09), 52.98% (r11) | `make own-utilization` on r09 and r11 |
 | scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` on r09 |
-| reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r09's synthesis |
+| reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r09's and r11's synthesis |
 | register fanout | at most 32 loads in the routed netlist | 17 | `make own-fanout` on r09 |
 | cloned registers | each recorded with its timing | none | `make own-clones` on r09 |
 
