@@ -56,7 +56,27 @@ repair stopped at its 1% limit again (697 buffers) and left hold at
 
 Detailed routing has not started.
 
-The idle power of the new gates could not be judged on the tree database
-with r09's activity, since the clock nets below them have no activity of
-their own in that file and the timer clocks them at full rate. That needs
-the activity simulation of ``make own-power`` on r11's netlist.
+Idle power
+----------
+
+``make own-power`` ran on r11's global-route database, with its own
+activity simulation of that netlist and placement parasitics. It needed a
+simulation model of the ICGx4 root gates (``tb/models``), which the flow
+uses since r10. At the typical corner the idle figure passes, and at the slow
+corner leakage keeps it over the limit::
+
+    PASS: idle 1.135 mW is 11.9% of full load 9.517 mW (limit 15%, typical corner)
+    FAIL: idle 2.304 mW is 25.8% of full load 8.921 mW (limit 15%, slow corner)
+
+==================== ========================= =========================
+idle, standard cells r09 (routed, extracted)   r11 (global route)
+==================== ========================= =========================
+typical              2.071 mW, 19.2%           1.135 mW, 11.9%
+slow                 2.912 mW, 29.7%           2.304 mW, 25.8%
+clock group, typical not split out             0.762 mW
+leakage, slow        not split out             1.551 mW
+==================== ========================= =========================
+
+At the slow corner 1.55 mW of the idle 2.30 mW is leakage, before the
+routed ECO's threshold swaps, which halved leakage on r09. r11's figures use
+placement parasitics, so they are estimates until the routed run.

@@ -32,8 +32,10 @@ route with setup +1.7 ps, hold 0.0 ps and no overflow, and its detailed
 route was stopped in its second iteration. Run r11 adds root clock gates
 for the counters and the inner prefetch (commit 8a97c9f), which pass the
 bench, coverage, mutants and the four-state reset check, and reached global
-route. RTL freeze is not declared, since the idle power of these gates is
-not measured yet. Each figure names the run that gave it (records in
+route, where the idle figure is 11.9% of full load at the typical corner and
+25.8% at the slow corner, mostly leakage (estimate on the global routes).
+RTL freeze is not declared, since no run of this RTL has been routed and
+signed off yet. Each figure names the run that gave it (records in
 `runs/`).
 
 | target | limit | measured | run |
@@ -51,10 +53,10 @@ not measured yet. Each figure names the run that gave it (records in
 | bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r09 |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `signoff` on r09 |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff` on r09 |
-| clock tree | skew and insertion reported | clk skew 169 ps slow, 152 ps fast (r09); 133 ps slow, 103 ps fast on the tree database (r10) | `make own-clock-tree` on r09 and on r10's tree |
-| idle power | at most 15% of full load | 19.2% typical, 29.7% slow (listed in `signoff/pending`) | `make own-power` on r09 |
+| clock tree | skew and insertion reported | clk skew 169 ps slow, 152 ps fast (r09); 157 ps slow, 121 ps fast on the tree database (r11) | `make own-clock-tree` on r09 and on r11's tree |
+| idle power | at most 15% of full load | 11.9% typical, 25.8% slow (slow listed in `signoff/pending`); r09 routed: 19.2% and 29.7% | `make own-power` on r11's global-route database (estimate) |
 | starting utilization | 53% | 52.91% (r09), 52.98% (r11) | `make own-utilization` on r09 and r11 |
-| scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` on r09 |
+| scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` on r09 and on r11's tree database |
 | reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r09's and r11's synthesis |
 | register fanout | at most 32 loads in the routed netlist | 17 | `make own-fanout` on r09 |
 | cloned registers | each recorded with its timing | none | `make own-clones` on r09 |
