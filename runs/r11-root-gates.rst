@@ -78,5 +78,9 @@ leakage, slow        not split out             1.551 mW
 ==================== ========================= =========================
 
 At the slow corner 1.55 mW of the idle 2.30 mW is leakage, before the
-routed ECO's threshold swaps, which halved leakage on r09. r11's figures use
-placement parasitics, so they are estimates until the routed run.
+routed ECO's threshold swaps. A trial of those swaps on the same database,
+with placement parasitics (``flow/eco.tcl`` sourced on it, SLVT 7.4%),
+brought the slow figure only to 1.912 of 8.476 mW, 22.6%. Meeting 15% at the
+slow corner needs about 0.6 mW less leakage again, since LVT still makes up
+30,850 of about 71,600 cells. r11's figures use placement parasitics, so
+they are estimates until the routed run.
