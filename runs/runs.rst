@@ -79,3 +79,10 @@ passed; design, bench, coverage and mutants passed (26 of 30 and 19 of 20,
 the same five survivors); placement (run r07) with its checks, the
 flipped-macro case and ``signoff --early`` (SIGNOFF PARTIAL). The four-state
 reset check passed on that run's synthesized netlist.
+
+``.ci/run`` on a clean clone of commit 6cea1d8 with an empty home folder
+passed in 23 minutes at 8 threads, alone on the machine: model tests 13
+passed; design, bench, coverage and mutants passed (lock not applicable in
+the clone); placement with its checks, the flipped-macro case and
+``signoff --early`` (SIGNOFF PARTIAL). The placement repeated run r11's
+exactly: 61,437 cells, setup +13.0 ps at the slow corner.
