@@ -35,6 +35,7 @@ if {[design_is_routed]} {
 }
 
 # Collect the clock network from the clock ports up to the registers
+global clock_cells
 set clock_cells {}
 set frontier {}
 foreach port {clk axil_clk} {
@@ -116,9 +117,11 @@ proc path_instances {min_max corner limit} {
   set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max 0 \
     -group_path_count $limit -endpoint_path_count 1]
   foreach path $paths {
-    foreach point [get_property $path points] {
+    set points [get_property $path points]
+    set endpoint [get_property [lindex $points end] pin]
+    foreach point $points {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
+      if {[get_property $pin direction] ne "output" && $pin ne $endpoint} {
         continue
       }
       set cells [get_cells -quiet -of_objects $pin]
@@ -127,7 +130,7 @@ proc path_instances {min_max corner limit} {
       }
       set name [get_full_name $cells]
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [dict exists $clock_cells $name] || [[$inst getMaster] isSequential]} {
+      if {$inst eq "NULL" || [dict exists $clock_cells $name] || [[$inst getMaster] isBlock]} {
         continue
       }
       dict set found $name $inst
@@ -141,84 +144,114 @@ report_state "start"
 # Raise the threshold of cells with room to spare
 # A cell is swapped one step when its worst setup slack covers about 40% more
 # delay on every cell of its worst path (a step costs 20 to 35% at the slow
-# corner), plus a margin. Paths that still fail after a round get their
-# swapped cells back.
-set margin 25.0
-set hold_margin 25.0
-set swapped {}
-set raise {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$inst getName]
-  if {[$master isSequential] || [$master isBlock] || [$master isFiller] || [dict exists $clock_cells $name]} {
-    continue
-  }
-  if {![string match *_ASAP7_75t_* [$master getName]] || [regexp {^(TAP|TIE|DECAP|FILL)} [$master getName]]} {
-    continue
-  }
-  set slower [slower_flavor [$master getName]]
-  if {$slower eq ""} {
-    continue
-  }
-  set slack ""
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
+# corner), plus a margin. Flops count too: an LVT scan flop leaks about 6.8
+# times as much as its RVT twin at the slow corner, and the 16,000 flops gave
+# a quarter of r11's idle power there. A flop also needs setup and hold room
+# at its own data pins, since a higher threshold raises its setup and hold
+# times.
+proc raise_candidates {margin hold_margin} {
+  global clock_cells
+  set period 1000.0
+  set raise {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [$master isFiller] || [dict exists $clock_cells $name]} {
       continue
     }
-    set value [get_property [sta::find_pin $name/[[$iterm getMTerm] getName]] slack_max]
-    if {[string is double -strict $value] && ($slack eq "" || $value < $slack)} {
-      set slack $value
+    if {![string match *_ASAP7_75t_* [$master getName]] || [regexp {^(TAP|TIE|DECAP|FILL|ICG)} [$master getName]]} {
+      continue
     }
-  }
-  if {$slack eq "" || $slack > 1e6} {
-    set slack $period
-  }
-  if {$slack <= 0.4 * ($period - $slack) + $margin} {
-    continue
-  }
+    set slower [slower_flavor [$master getName]]
+    if {$slower eq ""} {
+      continue
+    }
+    set slack ""
+    set data_room $period
+    set data_hold $period
+    foreach iterm [$inst getITerms] {
+      set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value] && ($slack eq "" || $value < $slack)} {
+          set slack $value
+        }
+      } elseif {[$master isSequential] && [$iterm isInputSignal] && ![$iterm isClocked]} {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value] && $value < $data_room} {
+          set data_room $value
+        }
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value] && $value < $data_hold} {
+          set data_hold $value
+        }
+      }
+    }
+    if {$slack eq "" || $slack > 1e6} {
+      set slack $period
+    }
+    if {![$master isSequential] && $slack <= 0.4 * ($period - $slack) + $margin} {
+      continue
+    }
 
-  # Leave alone the loads of drivers near a hold miss, since a higher
-  # threshold lowers the input capacitance and so speeds up the driver
-  set hold_room $period
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    # A flop's step adds about 20 ps to its clock-to-output delay at the slow
+    # corner, whatever the path behind it. Its hold times move by 5 ps at
+    # most at the fast corner, and the scan inputs have only 15 ps or so.
+    if {[$master isSequential] && ($slack <= 60.0 || $data_room <= 2 * $margin || $data_hold <= 10.0)} {
       continue
     }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
+
+    # Leave alone the loads of drivers near a hold miss, since a higher
+    # threshold lowers the input capacitance and so speeds up the driver
+    set hold_room $period
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set value [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_min]
+      if {[string is double -strict $value] && $value < $hold_room} {
+        set hold_room $value
+      }
     }
-    set value [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_min]
-    if {[string is double -strict $value] && $value < $hold_room} {
-      set hold_room $value
+    if {$hold_room > ([$master isSequential] ? 10.0 : $hold_margin)} {
+      dict set raise $name [list $inst [$master getName] $slower]
     }
   }
-  if {$hold_room > $hold_margin} {
-    dict set swapped $name [$master getName]
-    dict set raise $name [list $inst $slower]
-  }
+  return $raise
 }
 
-# Swap after every slack is read, since each swap sends timing out of date
-dict for {name change} $raise {
-  swap_flavor {*}$change
-}
-puts "ECO: [dict size $swapped] cells raised one threshold step"
-for {set round 0} {$round < 6} {incr round} {
-  if {[sta::endpoint_violation_count max] == 0} {
-    break
+# Raise in two passes, so that a cell with room for two steps takes both.
+# Swaps wait until every slack is read, since each one sends timing out of
+# date. Paths that still fail after a pass get that pass's swaps back.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set raise [raise_candidates 25.0 25.0]
+  set swapped {}
+  dict for {name change} $raise {
+    lassign $change inst original slower
+    swap_flavor $inst $slower
+    dict set swapped $name $original
   }
-  set restored 0
-  dict for {name inst} [path_instances max slow 2000] {
-    if {[dict exists $swapped $name]} {
-      swap_flavor $inst [dict get $swapped $name]
-      dict unset swapped $name
-      incr restored
+  puts "ECO: pass $pass raised [dict size $swapped] cells one threshold step"
+  for {set round 0} {$round < 6} {incr round} {
+    if {[sta::endpoint_violation_count max] == 0} {
+      break
     }
-  }
-  puts "ECO: round $round restored $restored cells on failing setup paths"
-  if {$restored == 0} {
-    break
+    set restored 0
+    dict for {name inst} [path_instances max slow 2000] {
+      if {[dict exists $swapped $name]} {
+        swap_flavor $inst [dict get $swapped $name]
+        dict unset swapped $name
+        incr restored
+      }
+    }
+    puts "ECO: pass $pass round $round restored $restored cells on failing setup paths"
+    if {$restored == 0} {
+      break
+    }
   }
 }
 report_state "after raising"
