@@ -19,6 +19,15 @@ opt -purge
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
 
+# Keep port-driven enables off the clock gates
+# A register-level gate whose enable comes from an input port clocks that
+# port path a whole subtree ahead of the port's other registers, and the
+# port registers must arrive within 50 ps of their mean. These flops keep
+# a feedback multiplexer instead.
+select -set port_enabled i:s_axis_* i:m_axis_tready %u i:s_axil_* %u %coe* {%co1:+[E]} {t:$_*FF*E_*} %i
+tee -o $::env(REPORTS_DIR)/synth_port_enabled.txt select -count @port_enabled
+dffunmap -ce-only @port_enabled
+
 # Infer clock gates
 # The test enable is tied low here and moved onto scan_en by the scan swap
 # after floorplan, together with the scan flops' SE pins.
