@@ -48,6 +48,9 @@ export TDEC_CLOCK_GATE = ICGx1_ASAP7_75t_R
 export CORE_UTILIZATION = 45
 export TDEC_START_UTILIZATION = 0.53
 export TDEC_ASPECT = 1.6
+
+# Core fixed at RTL freeze, from the measured area of run r12
+export TDEC_CORE_SIZE = 210.114 131.490
 export POST_FLOORPLAN_TCL = $(TDEC_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TDEC_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TDEC_FLOW)/clock_gates.tcl

@@ -38,6 +38,11 @@ set row_height 0.270
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 
+# Take the core fixed at RTL freeze, once it is set
+if {[info exists ::env(TDEC_CORE_SIZE)]} {
+  lassign $::env(TDEC_CORE_SIZE) width height
+}
+
 # Keep a margin of four rows, which is also a whole number of sites
 set margin [expr {4 * $row_height}]
 set die_width [expr {$width + 2 * $margin}]
