@@ -296,47 +296,9 @@ if {[sta::endpoint_violation_count min] > 0 && [design_is_routed]} {
     puts "ECO: hold repair stopped at its buffer limit"
   }
 
-  # Mend what the repair leaves with a delay cell on each missing pin. The
-  # repair can stick on one endpoint and stop there (r10 global route).
-  set mend_count 0
-  for {set round 0} {$round < 4} {incr round} {
-    set mended 0
-    set missing {}
-    # Read the endpoints from the report, since the path objects that
-    # find_timing_paths returns crashed the timer once the repair had run
-    sta::redirect_string_begin
-    report_checks -path_delay min -corner fast -slack_max 0 -group_path_count 500 \
-      -endpoint_path_count 1 -format end
-    set report [sta::redirect_string_end]
-    foreach line [split $report \n] {
-      if {![regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> name slack]} {
-        continue
-      }
-      # Take the slowest cell that the setup slack at the pin can carry
-      set setup_room [get_property [get_pins $name] slack_max]
-      if {![string is double -strict $setup_room]} {
-        continue
-      }
-      foreach {room cell} {80.0 HB2xp67_ASAP7_75t_R 40.0 HB1xp67_ASAP7_75t_R 25.0 BUFx2_ASAP7_75t_R} {
-        if {$setup_room >= $room} {
-          lappend missing [list $name $cell]
-          break
-        }
-      }
-    }
-    # Insert only after every path is read, since an insertion ends them
-    foreach item $missing {
-      lassign $item name cell
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-        -buffer_name hold_delay_$mend_count -net_name hold_delay_net_$mend_count
-      incr mend_count
-      incr mended
-    }
-    puts "ECO: round $round put delay cells on $mended hold endpoints"
-    if {$mended == 0} {
-      break
-    }
-  }
+  # Mend what the repair leaves
+  source $::env(TDEC_FLOW)/hold_mend.tcl
+  mend_hold ECO eco
 
   set added {}
   foreach inst [$block getInsts] {

@@ -21,6 +21,8 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
   }
   puts "Post-GRT: hold repair stopped at its buffer limit"
 }
+source $::env(TDEC_FLOW)/hold_mend.tcl
+mend_hold Post-GRT grt
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
