@@ -15,7 +15,7 @@ help:
 	@echo "  cts             clock tree with slow and fast repair"
 	@echo "  grt             global route"
 	@echo "  route           global and detailed route"
-	@echo "  eco             the routed ECO again, then finish"
+	@echo "  eco             the routed ECO again with hold buffers, then finish"
 	@echo "  finish          final report and GDS"
 	@echo "  ir-sources      IR-drop feed points from the floorplan's M9 straps"
 	@echo "  views           hand-off views of the routed block in build/views"
@@ -61,10 +61,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
-# Run the routed ECO (flow/eco.tcl) again on the detailed route, then finish
+# Run the routed ECO (flow/eco.tcl) again on the detailed route, with hold
+# buffers and a new detailed route of the whole block, then finish
 .PHONY: eco
 eco:
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) TDEC_ECO_HOLD_BUFFERS=1 do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) finish
 
 # Checks run in the flow's own environment, with its libraries and settings

@@ -110,7 +110,7 @@ proc swap_flavor {inst name} {
 }
 
 # List the swappable instances on the violating paths of one check
-proc path_instances {min_max corner limit} {
+proc path_instances {min_max corner limit {with_endpoint 1}} {
   global clock_cells
   set block [ord::get_db_block]
   set found {}
@@ -121,7 +121,7 @@ proc path_instances {min_max corner limit} {
     set endpoint [get_property [lindex $points end] pin]
     foreach point $points {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" && $pin ne $endpoint} {
+      if {[get_property $pin direction] ne "output" && !($with_endpoint && $pin eq $endpoint)} {
         continue
       }
       set cells [get_cells -quiet -of_objects $pin]
@@ -278,11 +278,49 @@ for {set round 0} {$round < 8 && [sta::endpoint_violation_count max] > 0} {incr 
 }
 report_state "after threshold swaps"
 
+# Slow the cells of paths that miss hold, where setup allows
+# A threshold step needs no new wiring, while a hold buffer costs a detailed
+# route of the whole block (70 minutes in r11). The capture flop is left
+# alone, since its hold time may rise with its threshold.
+proc output_slack {inst} {
+  set slack 1000.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set value [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $value] && $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+for {set round 0} {$round < 4 && [sta::endpoint_violation_count min] > 0} {incr round} {
+  set slowed {}
+  dict for {name inst} [path_instances min fast 500 0] {
+    set slower [slower_flavor [[$inst getMaster] getName]]
+    if {$slower ne "" && [output_slack $inst] >= 60.0} {
+      dict set slowed $name [list $inst $slower]
+    }
+  }
+  dict for {name change} $slowed {
+    swap_flavor {*}$change
+  }
+  puts "ECO: round $round slowed [dict size $slowed] cells on failing hold paths"
+  if {[dict size $slowed] == 0} {
+    break
+  }
+}
+report_state "after slowing hold paths"
+
 # Repair what is left of hold with buffers, and route only their nets
-# Hold read +15 ps at global route and -35 ps once extracted (r09), so the
-# routed design gets its own round. Every other cell is locked while the new
+# Only on request (make eco). The router lays every net again from the
+# guides, not only the buffers' nets: r11's ECO route redid the track
+# assignment of all 512,000 wires and had 2,742 violations at 30% of its
+# first iteration after 21 minutes. Every other cell is locked while the new
 # buffers are legalized, and the wires of the buffers' nets are rebuilt.
-if {[sta::endpoint_violation_count min] > 0 && [design_is_routed]} {
+if {[sta::endpoint_violation_count min] > 0 && [design_is_routed] && [env_var_equals TDEC_ECO_HOLD_BUFFERS 1]} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   set before {}
   foreach inst [$block getInsts] {
