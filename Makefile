@@ -41,10 +41,14 @@ SIGNOFF_CONFIG ?= signoff/tdec.toml
 # DFFHQx4 has no scan twin, and banning it leaves Yosys with DFFHQN flops.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Fillers and decaps in RVT only. The platform adds its SLVT decaps too,
-# which leak in the idle state.
-FLOW_FILL := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
-	DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Decaps in RVT only, since the platform's SLVT decaps leak in the idle
+# state. Fillers hold no transistors and come in every flavor, because the
+# filler placer fills a gap with the flavor of its neighbours (DPL-0050 with
+# RVT fillers alone).
+FLOW_FILL := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+	FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+	FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+	DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
