@@ -135,6 +135,10 @@ windows bring the placed design nearest the planned 48,000 cells, so the
 design is built with ``WINDOWS = 2``. The frame time and latency double, which
 the requirements accept for two windows.
 
+The RTL is frozen at commit 8a97c9f, and the outline with it (section
+"Floorplan"). A later RTL change needs a reason from a report, a review or a
+failing test.
+
 Schedule and cycle budget
 -------------------------
 
@@ -271,29 +275,30 @@ scan            south
 
 Signals use M1 to M7. M8 and M9 carry power only.
 
-The outline follows from the measured area. After the scan swap the
-standard cells take 10,380 um2 and the macros 4,213 um2 (eight fakeram7_256x32
-at 8.36 x 42 um and two fakeram_256x64 at 16.72 x 42 um). At 53% starting
-utilization and 1.6:1 this gives a core of 209.90 x 131.22 um (53.0% once the
-width is snapped to the placement sites), inside a die of 212.06 x 133.38 um. Each macro column is two macros 2.16 um
-apart, 86.16 um tall, which leaves 22.5 um above and below it. The gap keeps
-the M4 supply pins of the two macros apart, since abutted macros left the
-router spacing violations at the join that it never cleared. The logic width left between the columns is
-shared among the four bands in proportion to their cell area, with at least
-16 um per band so that every row beside a macro is long enough for its taps.
-These figures come from run r11 (the RTL of commit 8a97c9f).
+The outline follows from the measured area and is fixed at RTL freeze. After
+the scan swap the standard cells take 10,407 um2 and the macros 4,213 um2
+(eight fakeram7_256x32 at 8.36 x 42 um and two fakeram_256x64 at 16.72 x 42
+um). At 53% starting utilization and 1.6:1 this gives a core of 210.114 x
+131.490 um (52.9% once it is snapped to the placement sites), inside a die of
+212.274 x 133.650 um. Each macro column is two macros 2.16 um apart, 86.16 um
+tall, which leaves 22.7 um above and below it. The gap keeps the M4 supply
+pins of the two macros apart, since abutted macros left the router spacing
+violations at the join that it never cleared. The logic width left between
+the columns is shared among the four bands in proportion to their cell area,
+with at least 16 um per band so that every row beside a macro is long enough
+for its taps. These figures come from run r12.
 
 ========================================= ======================
 item                                      value
 ========================================= ======================
-core                                      209.90 x 131.22 um
-die                                       212.06 x 133.38 um
-starting utilization                      53.0%
+core                                      210.114 x 131.490 um
+die                                       212.274 x 133.650 um
+starting utilization                      52.9%
 macro column height                       86.16 um
 gap between the macros of a column        2.16 um
-space above and below each column         22.5 um
+space above and below each column         22.7 um
 keep-out in front of each macro pin edge  5 um
-M7 tracks taken by power straps           400 of 3,310 (12.1%)
+M7 tracks taken by power straps           400 of 3,310 (12.1%, r11)
 scan chains                               15 of 1,076 or 1,077 flops, one of 37
 ========================================= ======================
 

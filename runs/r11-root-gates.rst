@@ -84,3 +84,57 @@ brought the slow figure only to 1.912 of 8.476 mW, 22.6%. Meeting 15% at the
 slow corner needs about 0.6 mW less leakage again, since LVT still makes up
 30,850 of about 71,600 cells. r11's figures use placement parasitics, so
 they are estimates until the routed run.
+
+Flops in the threshold swaps
+----------------------------
+
+The trial left the 16,193 scan flops in LVT, and they gave 0.461 mW of the
+slow idle figure. Commit bafd022 lets the routed ECO raise a flop when its
+output has 60 ps of setup slack and its data pins 50 ps of setup and 10 ps
+of hold slack (the kit's flop hold times differ by at most 5 ps between
+flavors at the fast corner), and adds a second pass for cells with room for
+two steps. The same trial on r11's global-route database::
+
+    ECO after threshold swaps: setup WNS -1.0 ps, TNS -1.0 ps, 1 endpoints; hold WNS -38.4 ps, 467 endpoints; RVT 55023, LVT 12093, SLVT 4457 (6.2%)
+    FAIL: idle 1.408 mW is 18.1% of full load 7.766 mW (limit 15%, slow corner)
+
+Sequential leakage fell from 0.461 to 0.079 mW. The full-load figure falls
+too, since it holds the same leakage, so the ratio moves less than the idle
+power. These figures use placement parasitics.
+
+Detailed route
+--------------
+
+r11 was routed from its global-route database at 14 threads, with two or
+three threads of other work beside it. The router reached no violations in
+3 hours 49 minutes. The macro gap cleared the M4 spacing violations that r09
+had kept at the column joins.
+
+========= ========== ===========
+iteration violations time
+========= ========== ===========
+0         22,536     45 minutes
+1         2,625
+2         1,386
+3         20
+4 to 6    3, 3, 0
+========= ========== ===========
+
+The routed ECO (``flow/eco.tcl``, commit bafd022) extracted the routed
+layout and timed it::
+
+    ECO start: setup WNS 38.8 ps, TNS 0.0 ps, 0 endpoints; hold WNS -30.7 ps, 33 endpoints; RVT 33426, LVT 28352, SLVT 9795 (13.7%)
+    ECO after threshold swaps: setup WNS 29.1 ps, TNS 0.0 ps, 0 endpoints; hold WNS -12.1 ps, 23 endpoints; RVT 53558, LVT 13331, SLVT 4684 (6.5%)
+
+The swaps raised 25,243 cells, flops among them, and improved hold, since
+slower flops launch later. The ECO then put 16 hold buffers in and routed
+again. That route laid every net again from the guides (track assignment of
+512,681 wires), not only the 101 nets of the buffers, and after 21 minutes it
+was at 30% of its first iteration with 2,742 violations. It was stopped.
+
+Commit 922a082 therefore keeps buffers out of the flow's ECO. After the
+swaps, cells on paths that miss hold step up one threshold where their setup
+slack is at least 60 ps. On r11's routed database this left hold at -5.5 ps
+on 10 endpoints (34 cells slowed), and a trial repair then closed them with 5
+buffers. ``make eco`` adds such buffers with a new detailed route of the
+whole block.

@@ -35,12 +35,17 @@ r10   2841c6c  2       route, 1st   not run   not run      not run 0          23
 r11   8a97c9f  2       placement    +13.0     0.0          -10.8   not run    none   61,437   not kept
 r11   8a97c9f  2       clock tree   0.0       0.0          -20.1   not run    none   not kept not kept
 r11   8a97c9f  2       global route +7.8      0.0          +10.1   0          none   not kept not kept
+r11   8a97c9f  2       route        +38.8     0.0          -30.7   0          0      not kept not kept
+r11   922a082  2       route, ECO   +29.1     0.0          -5.5    0          0      not kept not kept
+r12   782825e  2       clock tree   0.0       0.0          -54.7   not run    none   not kept not kept
+r12   893d64b  2       global route -4.3      -11.2        +11.7   0          none   not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r03-mutants.rst``, ``r04-clock-tree.rst``,
 ``r05-clock-tree-and-reset.rst``, ``r06-first-route.rst``,
-``r09-routed.rst``, ``r10-tree-and-grid.rst``, ``r11-root-gates.rst``.
+``r09-routed.rst``, ``r10-tree-and-grid.rst``, ``r11-root-gates.rst``,
+``r12-port-enables.rst``.
 
 Runs r05b and r06 share their synthesis and placement. Run r07 is the
 placement of CI's clean-clone run below, with the loader's ready flop closing
@@ -54,6 +59,12 @@ repeats r08 and goes on to detailed routing, the threshold swaps of
 swaps, and its area is the flow's design area with the 4,213 um2 of macros
 and without fillers. The DRC column of a
 detailed-routing row is the router's own count after that iteration.
+
+Run r11's route rows are its routed layout, extracted by the routed ECO
+before and after its threshold swaps and hold-path slowing (no buffers).
+Run r12 repeats r11's RTL with the synthesis of commit 782825e and the core
+fixed at RTL freeze; its global-route row includes the hold mend of commit
+893d64b.
 
 CI
 --

@@ -11,50 +11,52 @@ output and an AXI4-Lite register block.
 The documents are in `doc/`: the specification, the decoding algorithm, the
 interface (ports, registers and their behaviour) and the design review table.
 
-![Routed layout of run r09, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
+![Routed layout of run r11, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
 
 ## Status
 
-The design is not signed off. Run r09 took the RTL of commit 02d5290 from
-synthesis to a routed layout and GDS, and `signoff` ran on it in full and
-ended SIGNOFF FAIL. Setup is met. Hold misses by up to 35 ps on about 100
-endpoints at the fast corner, the static IR drop is 4.4% against 3%, and
-port-register skew and three clock-pin slews are over their limits. Every
-failing check is listed in `signoff/pending` with its figure and cause.
+The design is not signed off. RTL freeze is declared at commit 8a97c9f:
+since then the RTL has not changed, and the fixes that the runs called for
+were made in synthesis and layout. The outline is fixed with it at a core of
+210.114 x 131.490 um and a die of 212.274 x 133.650 um (`TDEC_CORE_SIZE` in
+`flow/config.mk`), from run r12's measured area at 53% starting utilization
+and 1.6:1. After freeze, an RTL change needs a reason from a report, a
+review or a failing test.
 
-Runs r10 and r11 carry the fixes that r09 called for, and neither has been
-routed to the end yet. Run r10 (same RTL) adds a gap between the stacked
-macros, wider M8 and M9 straps and denser M7 straps, ICGx4 root gates, a
-clock tree whose delay chains are BUFx4 and are trimmed where they
-overshoot, a balance of the port registers, and a hold margin of 60 ps at
-global route with a routed ECO that mends what is left. It reached global
-route with setup +1.7 ps, hold 0.0 ps and no overflow, and its detailed
-route was stopped in its second iteration. Run r11 adds root clock gates
-for the counters and the inner prefetch (commit 8a97c9f), which pass the
-bench, coverage, mutants and the four-state reset check, and reached global
-route, where the idle figure is 11.9% of full load at the typical corner and
-25.8% at the slow corner, mostly leakage (estimate on the global routes).
-RTL freeze is not declared, since no run of this RTL has been routed and
-signed off yet. Each figure names the run that gave it (records in
+Run r09 (RTL of commit 02d5290) is the last layout that `signoff` judged in
+full, with SIGNOFF FAIL. Run r11 (commit 8a97c9f, with the
+synthesis before commit 782825e) was routed to no violations in 3 hours 49
+minutes. On its extracted layout setup is +29.1 ps after the routed ECO's
+threshold swaps and hold -12.1 ps on 23 endpoints, -5.5 ps on 10 after the
+hold-path slowing that the flow now adds. Hold buffers on the routed layout
+cost a new detailed route of the whole block, so the flow leaves them to
+`make eco`.
+
+Run r12 has the frozen RTL and synthesis, which since commit 782825e keeps
+enables that come from input ports off the register-level clock gates. It
+reached global route with setup -4.3 ps on six endpoints, hold +11.7 ps and
+no overflow, and all 275 port registers within 50 ps of their mean on the
+tree estimate. Every failing check is listed in `signoff/pending` with its
+figure and cause, and each figure names the run that gave it (records in
 `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, routed | setup and hold not negative | setup +34.0 ps, hold -35.1 ps on 104 endpoints (fast corner) | r09, flow's extraction after the threshold swaps |
+| core clock, routed | setup and hold not negative | setup +29.1 ps, hold -12.1 ps on 23 endpoints (fast corner), -5.5 ps on 10 after the hold-path slowing | r11, flow's extraction after the threshold swaps |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: structure (now settled by `[[allow]]`), routing, drc, lvs, ir, slack, clocks, electrical; 19 checks passed | r09, `signoff run` in full, `runs/signoff.csv` |
 | sign-off timing | every mode and corner | setup +42.0 ps; hold -35.1 ps (FF, 100 endpoints) and -13.1 ps (TT, one endpoint) | r09, `signoff` |
-| detailed route | no violations | 5 M4 spacing violations at the macro column joins | r09 |
+| detailed route | no violations | 0 | r11 |
 | global route | no overflow | 0 overflow, 0 antenna violations | r09 |
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
 | latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
 | cells | about 48,000 placed | 63,364 at synthesis, 70,430 routed with taps and hold buffers | r09 |
-| outline | about 1.6:1, 53% starting utilization | 209.9 x 131.2 um core, 212.1 x 133.4 um die, 52.98% at the floorplan | r11 |
+| outline | about 1.6:1, 53% starting utilization | 210.114 x 131.490 um core, 212.274 x 133.650 um die, 52.9% at the floorplan, fixed at RTL freeze | r12 |
 | SLVT share | at most 35% of cells | 9.0% | `make own-slvt` on r09 |
 | bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r09 |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `signoff` on r09 |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff` on r09 |
 | clock tree | skew and insertion reported | clk skew 169 ps slow, 152 ps fast (r09); 157 ps slow, 121 ps fast on the tree database (r11) | `make own-clock-tree` on r09 and on r11's tree |
-| idle power | at most 15% of full load | 11.9% typical, 25.8% slow (slow listed in `signoff/pending`); r09 routed: 19.2% and 29.7% | `make own-power` on r11's global-route database (estimate) |
+| idle power | at most 15% of full load | 11.9% typical, 25.8% slow (slow listed in `signoff/pending`); 18.1% slow with the routed ECO's flop swaps, tried on the same database; r09 routed: 19.2% and 29.7% | `make own-power` on r11's global-route database (estimate) |
 | starting utilization | 53% | 52.91% (r09), 52.98% (r11) | `make own-utilization` on r09 and r11 |
 | scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` on r09 and on r11's tree database |
 | reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r09's and r11's synthesis |
