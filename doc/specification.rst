@@ -224,7 +224,7 @@ The three array clock gates and the loader, reorder, prefetch and counter
 gates sit next to the clock root. Every enable of these gates comes from
 flops, because an enable from a port would leave no time for the port's input
 budget at the root. The loader's gate is open while ``s_axis_tready`` is high,
-and a register-level gate inside it captures only accepted beats.
+and its capture registers take only accepted beats.
 
 The prefetch's gate opens with the sequencer's start pulse and stays open
 until the prefetch has converted its last LLRs. The prefetch starts six cycles
@@ -238,7 +238,12 @@ With no frame in the decoder the root, the sequencer, the loader's input
 stage, the address generators, the permutation networks and the register
 block are clocked. The SRAM clock pins hang on the ungated tree. Synthesis
 infers register-level gates (ICGx1, test enable on ``scan_en``) from the
-enables of the metric stores and buffers.
+enables of the metric stores and buffers. An enable that comes from an input
+port through logic alone gets no gate, and its flops keep a feedback
+multiplexer instead. Such a gate's clock pin would time the port path a whole
+subtree, about 90 ps, ahead of the port's other registers, which must arrive
+within 50 ps of their mean. This covers 182 flops, among them the loader's
+capture registers and the output register of the decoded stream.
 
 Floorplan
 ---------

@@ -138,3 +138,46 @@ slack is at least 60 ps. On r11's routed database this left hold at -5.5 ps
 on 10 endpoints (34 cells slowed), and a trial repair then closed them with 5
 buffers. ``make eco`` adds such buffers with a new detailed route of the
 whole block.
+
+Sign-off
+--------
+
+The flow's ECO stage, fill, final report and GDS then ran on r11's routed
+database with the scripts of commit 2673d6d. The filler placer first stopped
+with ``DPL-0050`` (no fillers found for LVTN), since only RVT fillers were
+offered, and every flavor of filler is offered since that commit. ``signoff
+run signoff/tdec.toml -j 14 --record`` ran in full on the final layout in about 31
+minutes::
+
+    SIGNOFF FAIL tdec (not signed off): 20 passed; failed: routing, ir, drc, lvs, clocks; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing, DRC, LVS and IR failed only because their pending rows from r09 had
+nothing left to cover, and the rows were removed.
+
+=================== ======================================== ===============================================
+check               r09                                      r11
+=================== ======================================== ===============================================
+setup               +42.0 ps                                 +29.1 ps
+hold                -35.1 ps, 100 endpoints (FF)             -5.5 ps, 2 endpoints (FF)
+IR drop             4.37% VSS, 3.48% VDD                     1.51% (10.6 mV)
+router violations   5                                        0
+DRC                 16,306 markers on judged rules            0
+LVS                 19 M2 shapes missing from the GDS         pass
+port skew           104 of 258 over 50 ps, worst 119 ps      4 of 258, worst 60 ps (reset_delay[0])
+clock-pin slew      3 pins over 320 ps (SS)                  2 pins over 60 ps (TT), u_cg_counters/reset_hold
+data-pin slew       pass                                     13 pins at 322.7 ps against 320 (FF)
+=================== ======================================== ===============================================
+
+The hold misses are one scan path, ``u_outer/g_window[0].u_window/boundary[1][275]``
+to ``u_seq/outer_first_pass`` SI, which the ECO's slowing did not reach.
+The data-pin slews and the clock-pin slews at the counters' gate have not
+been traced yet. r11 still has the register-level gates with port enables,
+which r12 removes. ``make own-power`` on the final layout with its SPEF::
+
+    PASS: idle 0.985 mW is 10.9% of full load 9.052 mW (limit 15%, typical corner)
+    FAIL: idle 1.420 mW is 18.3% of full load 7.746 mW (limit 15%, slow corner)
+
+These stages ran from the build folder, not from a clean checkout: r11's
+synthesis and floorplan predate commits 782825e and 9ef63c1. No ``make
+signoff`` from a clean checkout has run yet. The other own checks were not
+run on this layout.

@@ -37,6 +37,7 @@ r11   8a97c9f  2       clock tree   0.0       0.0          -20.1   not run    no
 r11   8a97c9f  2       global route +7.8      0.0          +10.1   0          none   not kept not kept
 r11   8a97c9f  2       route        +38.8     0.0          -30.7   0          0      not kept not kept
 r11   922a082  2       route, ECO   +29.1     0.0          -5.5    0          0      not kept not kept
+r11   2673d6d  2       sign-off     +29.1     0.0          -5.5    0          0      67,329   10,901
 r12   782825e  2       clock tree   0.0       0.0          -54.7   not run    none   not kept not kept
 r12   893d64b  2       global route -4.3      -11.2        +11.7   0          none   not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========

@@ -23,14 +23,18 @@ were made in synthesis and layout. The outline is fixed with it at a core of
 and 1.6:1. After freeze, an RTL change needs a reason from a report, a
 review or a failing test.
 
-Run r09 (RTL of commit 02d5290) is the last layout that `signoff` judged in
-full, with SIGNOFF FAIL. Run r11 (commit 8a97c9f, with the
+Run r11 (commit 8a97c9f, with the
 synthesis before commit 782825e) was routed to no violations in 3 hours 49
 minutes. On its extracted layout setup is +29.1 ps after the routed ECO's
 threshold swaps and hold -12.1 ps on 23 endpoints, -5.5 ps on 10 after the
 hold-path slowing that the flow now adds. Hold buffers on the routed layout
 cost a new detailed route of the whole block, so the flow leaves them to
-`make eco`.
+`make eco`. `signoff` ran in full on r11's final layout and ended SIGNOFF
+FAIL. Routing, DRC, LVS and the static IR drop (1.51% against 3%) pass, so
+their pending rows from r09 were removed. Still failing are hold by 5.5 ps
+on two endpoints, 13 data-pin slews at the fast corner 2.7 ps over 320 ps,
+two clock-pin slews at the typical corner (64.9 ps against 60), and port
+skew (4 of 258 port registers, worst 60 ps from the mean).
 
 Run r12 has the frozen RTL and synthesis, which since commit 782825e keeps
 enables that come from input ports off the register-level clock gates. It
@@ -43,20 +47,20 @@ figure and cause, and each figure names the run that gave it (records in
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, routed | setup and hold not negative | setup +29.1 ps, hold -12.1 ps on 23 endpoints (fast corner), -5.5 ps on 10 after the hold-path slowing | r11, flow's extraction after the threshold swaps |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: structure (now settled by `[[allow]]`), routing, drc, lvs, ir, slack, clocks, electrical; 19 checks passed | r09, `signoff run` in full, `runs/signoff.csv` |
-| sign-off timing | every mode and corner | setup +42.0 ps; hold -35.1 ps (FF, 100 endpoints) and -13.1 ps (TT, one endpoint) | r09, `signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (port skew, two clock-pin slews), open slack, electrical and goals, and routing, drc, lvs and ir passing under pending rows that are now removed; 20 checks passed | r11, `signoff run` in full, `runs/signoff.csv` |
+| sign-off timing | every mode and corner | setup +29.1 ps (SS); hold -5.5 ps (FF, 2 endpoints), -5.2 ps (TT) and -0.4 ps (SS) | r11, `signoff` |
 | detailed route | no violations | 0 | r11 |
-| global route | no overflow | 0 overflow, 0 antenna violations | r09 |
+| global route | no overflow | 0 overflow | r11, r12 |
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
 | latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
 | cells | about 48,000 placed | 63,364 at synthesis, 70,430 routed with taps and hold buffers | r09 |
 | outline | about 1.6:1, 53% starting utilization | 210.114 x 131.490 um core, 212.274 x 133.650 um die, 52.9% at the floorplan, fixed at RTL freeze | r12 |
-| SLVT share | at most 35% of cells | 9.0% | `make own-slvt` on r09 |
-| bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r09 |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `signoff` on r09 |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff` on r09 |
+| SLVT share | at most 35% of cells | 9.0% (r09); 6.5% after the routed ECO (r11, the flow's count) | `make own-slvt` on r09, ECO log of r11 |
+| bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r11 |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `signoff` on r11 |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff` on r11 |
 | clock tree | skew and insertion reported | clk skew 169 ps slow, 152 ps fast (r09); 157 ps slow, 121 ps fast on the tree database (r11) | `make own-clock-tree` on r09 and on r11's tree |
-| idle power | at most 15% of full load | 11.9% typical, 25.8% slow (slow listed in `signoff/pending`); 18.1% slow with the routed ECO's flop swaps, tried on the same database; r09 routed: 19.2% and 29.7% | `make own-power` on r11's global-route database (estimate) |
+| idle power | at most 15% of full load | 10.9% typical, 18.3% slow (slow listed in `signoff/pending`); r09: 19.2% and 29.7% | `make own-power` on r11's final layout |
 | starting utilization | 53% | 52.91% (r09), 52.98% (r11) | `make own-utilization` on r09 and r11 |
 | scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` on r09 and on r11's tree database |
 | reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r09's and r11's synthesis |
