@@ -110,11 +110,11 @@ proc swap_flavor {inst name} {
 }
 
 # List the swappable instances on the violating paths of one check
-proc path_instances {min_max corner limit {with_endpoint 1}} {
+proc path_instances {min_max corner limit {with_endpoint 1} {slack_max 0}} {
   global clock_cells
   set block [ord::get_db_block]
   set found {}
-  set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max 0 \
+  set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max $slack_max \
     -group_path_count $limit -endpoint_path_count 1]
   foreach path $paths {
     set points [get_property $path points]
@@ -128,9 +128,14 @@ proc path_instances {min_max corner limit {with_endpoint 1}} {
       if {[llength $cells] == 0} {
         continue
       }
-      set name [get_full_name $cells]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [dict exists $clock_cells $name] || [[$inst getMaster] isBlock]} {
+      # The timer's names drop the escapes of the database's, so look the
+      # instance up by object, not by name
+      set inst [sta::sta_to_db_inst $cells]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $clock_cells $name] || [[$inst getMaster] isBlock]} {
         continue
       }
       dict set found $name $inst
@@ -149,7 +154,7 @@ report_state "start"
 # a quarter of r11's idle power there. A flop also needs setup and hold room
 # at its own data pins, since a higher threshold raises its setup and hold
 # times.
-proc raise_candidates {margin hold_margin} {
+proc raise_candidates {share margin hold_margin} {
   global clock_cells
   set period 1000.0
   set raise {}
@@ -190,7 +195,7 @@ proc raise_candidates {margin hold_margin} {
     if {$slack eq "" || $slack > 1e6} {
       set slack $period
     }
-    if {![$master isSequential] && $slack <= 0.4 * ($period - $slack) + $margin} {
+    if {![$master isSequential] && $slack <= $share * ($period - $slack) + $margin} {
       continue
     }
 
@@ -224,35 +229,44 @@ proc raise_candidates {margin hold_margin} {
   return $raise
 }
 
-# Raise in two passes, so that a cell with room for two steps takes both.
-# Swaps wait until every slack is read, since each one sends timing out of
-# date. Paths that still fail after a pass get that pass's swaps back.
-for {set pass 0} {$pass < 2} {incr pass} {
-  set raise [raise_candidates 25.0 25.0]
+# Raise in passes. The first two assume that every cell of a path steps up
+# (about 40% more delay each), so that a cell with room for two steps takes
+# both. The later passes ask for less room, since most cells of a path do
+# not step up together; the restore rounds then take back the swaps of that
+# pass on the paths that come within the setup margin. Swaps wait until
+# every slack is read, since each one sends timing out of date. In r11's
+# final layout, after the first two passes, 7,900 LVT cells and 3,000 SLVT
+# cells still had 150 ps of setup slack or more, and SLVT leaks several
+# times as much as LVT.
+set setup_margin 10.0
+set pass 0
+foreach share {0.4 0.4 0.25 0.15 0.08 0.04} {
+  set raise [raise_candidates $share 25.0 25.0]
   set swapped {}
   dict for {name change} $raise {
     lassign $change inst original slower
     swap_flavor $inst $slower
     dict set swapped $name $original
   }
-  puts "ECO: pass $pass raised [dict size $swapped] cells one threshold step"
-  for {set round 0} {$round < 6} {incr round} {
-    if {[sta::endpoint_violation_count max] == 0} {
+  puts "ECO: pass $pass (share $share) raised [dict size $swapped] cells one threshold step"
+  for {set round 0} {$round < 8} {incr round} {
+    if {[worst_slack -max] >= $setup_margin} {
       break
     }
     set restored 0
-    dict for {name inst} [path_instances max slow 2000] {
+    dict for {name inst} [path_instances max slow 2000 1 $setup_margin] {
       if {[dict exists $swapped $name]} {
         swap_flavor $inst [dict get $swapped $name]
         dict unset swapped $name
         incr restored
       }
     }
-    puts "ECO: pass $pass round $round restored $restored cells on failing setup paths"
+    puts [format "ECO: pass %d round %d restored %d cells on setup paths under %.0f ps" $pass $round $restored $setup_margin]
     if {$restored == 0} {
       break
     }
   }
+  incr pass
 }
 report_state "after raising"
 
@@ -313,6 +327,66 @@ for {set round 0} {$round < 4 && [sta::endpoint_violation_count min] > 0} {incr 
   }
 }
 report_state "after slowing hold paths"
+
+# Try the capture flop of each path that still misses hold in its other
+# flavors. A flop's hold time and its clock pin change with its threshold,
+# either way: in r11's final layout an RVT capture flop took a scan-input
+# hold miss from -5.5 to -1.4 ps, and an SLVT one to -9.0 ps. A flavor is
+# kept only where it improves the flop's worst hold slack, adds no hold
+# endpoint and keeps setup above the margin.
+proc flop_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isClocked]} {
+      continue
+    }
+    set value [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+    if {[string is double -strict $value] && $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+set capture {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set cells [get_cells -quiet -of_objects [get_property [lindex [get_property $path points] end] pin]]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cells]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![dict exists $clock_cells [$inst getName]]} {
+    dict set capture [$inst getName] $inst
+  }
+}
+set kept 0
+dict for {name inst} $capture {
+  set original [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(R|L|SL)$} $original -> base flavor]} {
+    continue
+  }
+  set best $original
+  set best_slack [flop_hold_slack $inst]
+  set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
+  set endpoints [sta::endpoint_violation_count min]
+  foreach other {R L SL} {
+    if {$other eq $flavor || ![swap_flavor $inst ${base}_$other]} {
+      continue
+    }
+    set slack [flop_hold_slack $inst]
+    if {$slack > $best_slack && [sta::endpoint_violation_count min] <= $endpoints \
+        && [worst_slack -max] >= $setup_floor} {
+      set best ${base}_$other
+      set best_slack $slack
+    }
+  }
+  swap_flavor $inst $best
+  if {$best ne $original} {
+    incr kept
+  }
+}
+puts "ECO: [dict size $capture] capture flops of hold misses tried, $kept changed flavor"
+report_state "after capture flops"
 
 # Repair what is left of hold with buffers, and route only their nets
 # Only on request (make eco). The router lays every net again from the
