@@ -103,8 +103,8 @@ requirements, made while the design was being built.
        ``signoff/tdec.power.toml``. Its first run on a routed design (r09)
        read 4.37% on VSS and 3.48% on VDD at the SRAM supply pins, over the
        3% limit. With M7 straps at half the pitch and M8 and M9 straps
-       2.0 um wide on a 5.4 um pitch, run r11 read 1.51% (10.6 mV), within
-       the limit.
+       2.0 um wide on a 5.4 um pitch, run r11 read 1.51% (10.6 mV) and run
+       r13, from a clean checkout, 1.48% (10.35 mV), within the limit.
    * - 9
      - ``s_axis_tready`` and the AXI4-Lite readies come from flops, so they
        are still high in the first cycle of a core reset. A beat offered then

@@ -40,13 +40,17 @@ r11   922a082  2       route, ECO   +29.1     0.0          -5.5    0          0 
 r11   2673d6d  2       sign-off     +29.1     0.0          -5.5    0          0      67,329   10,901
 r12   782825e  2       clock tree   0.0       0.0          -54.7   not run    none   not kept not kept
 r12   893d64b  2       global route -4.3      -11.2        +11.7   0          none   not kept not kept
+r13   f2b7120  2       global route -4.3      -11.2        +11.7   0          none   not kept not kept
+r13   f2b7120  2       route        +15.2     0.0          -14.0   0          0      not kept not kept
+r13   f2b7120  2       route, ECO   +10.4     0.0          -7.5    0          0      not kept not kept
+r13   f2b7120  2       sign-off     +10.4     0.0          -6.0    0          0      68,198   10,987
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r03-mutants.rst``, ``r04-clock-tree.rst``,
 ``r05-clock-tree-and-reset.rst``, ``r06-first-route.rst``,
 ``r09-routed.rst``, ``r10-tree-and-grid.rst``, ``r11-root-gates.rst``,
-``r12-port-enables.rst``.
+``r12-port-enables.rst``, ``r13-clean-checkout.rst``.
 
 Runs r05b and r06 share their synthesis and placement. Run r07 is the
 placement of CI's clean-clone run below, with the loader's ready flop closing
@@ -66,6 +70,10 @@ before and after its threshold swaps and hold-path slowing (no buffers).
 Run r12 repeats r11's RTL with the synthesis of commit 782825e and the core
 fixed at RTL freeze; its global-route row includes the hold mend of commit
 893d64b.
+Run r13 is ``make signoff`` from a clean checkout of commit f2b7120, at 14
+threads; up to global route it repeats r12 exactly. Its route rows are the
+routed layout as the routed ECO extracted it, before and after the ECO, and
+its sign-off row is ``signoff`` on the final layout.
 
 CI
 --

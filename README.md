@@ -11,7 +11,7 @@ output and an AXI4-Lite register block.
 The documents are in `doc/`: the specification, the decoding algorithm, the
 interface (ports, registers and their behaviour) and the design review table.
 
-![Routed layout of run r11, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
+![Routed layout of run r13, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
 
 ## Status
 
@@ -23,49 +23,53 @@ were made in synthesis and layout. The outline is fixed with it at a core of
 and 1.6:1. After freeze, an RTL change needs a reason from a report, a
 review or a failing test.
 
-Run r11 (commit 8a97c9f, with the
-synthesis before commit 782825e) was routed to no violations in 3 hours 49
-minutes. On its extracted layout setup is +29.1 ps after the routed ECO's
-threshold swaps and hold -12.1 ps on 23 endpoints, -5.5 ps on 10 after the
-hold-path slowing that the flow now adds. Hold buffers on the routed layout
-cost a new detailed route of the whole block, so the flow leaves them to
-`make eco`. `signoff` ran in full on r11's final layout and ended SIGNOFF
-FAIL. Routing, DRC, LVS and the static IR drop (1.51% against 3%) pass, so
-their pending rows from r09 were removed. Still failing are hold by 5.5 ps
-on two endpoints, 13 data-pin slews at the fast corner 2.7 ps over 320 ps,
-two clock-pin slews at the typical corner (64.9 ps against 60), and port
-skew (4 of 258 port registers, worst 60 ps from the mean).
+Run r13 is `make signoff` from a clean checkout of commit f2b7120, at 14
+threads: synthesis to GDS, the hand-off views, the full `signoff` run and
+the own checks, in 6 hours 28 minutes (4 hours 18 of them in detailed routing,
+which reached no violations). `signoff` ended SIGNOFF FAIL with 24 checks
+passed. Setup is +10.4 ps at the slow corner. Routing, DRC, LVS, the static
+IR drop (1.48% against 3%) and the electrical checks pass; electrical
+failed only on its pending row for r11's data-pin slews, which has nothing
+left to cover and was removed. Still failing are:
 
-Run r12 has the frozen RTL and synthesis, which since commit 782825e keeps
-enables that come from input ports off the register-level clock gates. It
-reached global route with setup -4.3 ps on six endpoints, hold +11.7 ps and
-no overflow, and all 275 port registers within 50 ps of their mean on the
-tree estimate. Every failing check is listed in `signoff/pending` with its
-figure and cause, and each figure names the run that gave it (records in
-`runs/`).
+- hold by 6.0 ps at the fast corner on one endpoint, `rst_n` to
+  `reset_delay[0]`;
+- port skew: 7 of 275 port registers over 50 ps from the mean, worst 58.6 ps
+  (`reset_delay[0]` again, clocked late);
+- clock-pin slew at the typical corner: 8 register clock pins over 60 ps,
+  worst 63.6 ps, on two leaves of the register tree that reach 56 to 74 um;
+- the two frame-time goals, whose limits are the four-window figures.
+
+The own checks all pass except idle power at the slow corner: 17.5% of
+full load against 15% (13.2% at the typical corner).
+
+Every failing check is listed in `signoff/pending` with its figure and
+cause, and each figure names the run that gave it (records in `runs/`).
+Hold buffers on the routed layout cost a new detailed route of the whole
+block, so the flow leaves them to `make eco`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, routed | setup and hold not negative | setup +29.1 ps, hold -12.1 ps on 23 endpoints (fast corner), -5.5 ps on 10 after the hold-path slowing | r11, flow's extraction after the threshold swaps |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (port skew, two clock-pin slews), open slack, electrical and goals, and routing, drc, lvs and ir passing under pending rows that are now removed; 20 checks passed | r11, `signoff run` in full, `runs/signoff.csv` |
-| sign-off timing | every mode and corner | setup +29.1 ps (SS); hold -5.5 ps (FF, 2 endpoints), -5.2 ps (TT) and -0.4 ps (SS) | r11, `signoff` |
-| detailed route | no violations | 0 | r11 |
-| global route | no overflow | 0 overflow | r11, r12 |
+| core clock, routed | setup and hold not negative | setup +10.4 ps, hold -7.5 ps on 1 endpoint (fast corner) | r13, flow's extraction after the routed ECO |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; open slack (hold), clocks (port skew, clock-pin slew) and goals; electrical failed only on a pending row that is now removed | r13, `make signoff` from a clean checkout, `runs/signoff.csv` |
+| sign-off timing | every mode and corner | setup +10.4 ps (SS); hold -6.0 ps (FF, 1 endpoint), +1.7 ps (TT), +19.7 ps (SS) | r13, `signoff` |
+| detailed route | no violations | 0 | r11, r13 |
+| global route | no overflow | 0 overflow | r11, r12, r13 |
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
 | latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
-| cells | about 48,000 placed | 63,364 at synthesis, 70,430 routed with taps and hold buffers | r09 |
+| cells | about 48,000 placed | 63,939 at synthesis, 68,198 placed in the final layout with taps and buffers | r13, `signoff` |
 | outline | about 1.6:1, 53% starting utilization | 210.114 x 131.490 um core, 212.274 x 133.650 um die, 52.9% at the floorplan, fixed at RTL freeze | r12 |
-| SLVT share | at most 35% of cells | 9.0% (r09); 6.5% after the routed ECO (r11, the flow's count) | `make own-slvt` on r09, ECO log of r11 |
-| bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r11 |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `signoff` on r11 |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff` on r11 |
-| clock tree | skew and insertion reported | clk skew 169 ps slow, 152 ps fast (r09); 157 ps slow, 121 ps fast on the tree database (r11) | `make own-clock-tree` on r09 and on r11's tree |
-| idle power | at most 15% of full load | 10.9% typical, 18.3% slow (slow listed in `signoff/pending`); r09: 19.2% and 29.7% | `make own-power` on r11's final layout |
-| starting utilization | 53% | 52.91% (r09), 52.98% (r11) | `make own-utilization` on r09 and r11 |
-| scan chains | 16, chain 15 on `axil_clk` only | 16 chains shift correctly | `make own-scan` on r09 and on r11's tree database |
-| reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r09's and r11's synthesis |
-| register fanout | at most 32 loads in the routed netlist | 17 | `make own-fanout` on r09 |
-| cloned registers | each recorded with its timing | none | `make own-clones` on r09 |
+| SLVT share | at most 35% of cells | 2.3% of 68,198 cells | `make own-slvt` on r13's final layout |
+| bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r13 |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | `signoff` on r13 |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff` on r13 |
+| clock tree | skew and insertion reported | clk skew 151 ps slow (insertion 539 to 690 ps), 124 ps fast (305 to 430 ps); axil_clk 3 ps and 2 ps | `make own-clock-tree` on r13's final layout |
+| idle power | at most 15% of full load | 13.2% typical, 17.5% slow (slow listed in `signoff/pending`); r11: 10.9% and 18.3% | `make own-power` on r13's final layout |
+| starting utilization | 53% | 52.92% | `make own-utilization` on r13's floorplan |
+| scan chains | 16, chain 15 on `axil_clk` only | 16 chains of up to 1,078 flops shift correctly | `make own-scan` on r13's final layout |
+| reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r13's synthesis |
+| register fanout | at most 32 loads in the routed netlist | 18 | `make own-fanout` on r13's final layout |
+| cloned registers | each recorded with its timing | none | `make own-clones` on r13's final layout |
 
 The specification's limits file carries the four-window bounds of 11,500 and
 11,600 cycles.
