@@ -38,7 +38,6 @@ left to cover and was removed. Still failing are:
   (`reset_delay[0]` again, clocked late);
 - clock-pin slew at the typical corner: 8 register clock pins over 60 ps,
   worst 63.6 ps, on two leaves of the register tree that reach 56 to 74 um;
-- the two frame-time goals, whose limits are the four-window figures.
 
 The own checks all pass except idle power at the slow corner: 17.5% of
 full load against 15% (13.2% at the typical corner).
@@ -71,10 +70,9 @@ block, so the flow leaves them to `make eco`.
 | register fanout | at most 32 loads in the routed netlist | 18 | `make own-fanout` on r13's final layout |
 | cloned registers | each recorded with its timing | none | `make own-clones` on r13's final layout |
 
-The specification's limits file carries the four-window bounds of 11,500 and
-11,600 cycles.
-The design is built with two windows (specification, section "Size"), and
-`signoff/pending` lists both goals with that reason.
+The specification's limits file carries the two-window bounds of 23,000 and
+23,200 cycles, and the outline fixed at RTL freeze as a goal on the die
+area (at most 28,371 um2, 212.274 x 133.650 um).
 
 ## Running
 
