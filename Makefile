@@ -168,6 +168,28 @@ unit:
 bench:
 	NUM_CORES=$(NUM_CORES) bash tb/run_bench.sh
 
+# Frame time and latency of every frame, from the bench on the RTL and the
+# sign-off's gate-level runs on the final netlist. The tables go to
+# runs/latency-record-tables.rst.
+LATENCY_GATESIM ?= build/signoff/tdec/gatesim/final
+LATENCY_STARTS := ones seed1 seed2 seed3
+LATENCY_TABLES ?= runs/latency-record-tables.rst
+LATENCY_LOGS = rtl=build/bench/run.test=workload.log rtl=build/bench/run.test=latency.log \
+	$(foreach start,$(LATENCY_STARTS),final/$(start)=$(LATENCY_GATESIM)/run.test=workload.$(start).log \
+	final/$(start)=$(LATENCY_GATESIM)/run.test=latency.$(start).log)
+
+.PHONY: latency-record latency-record-fails
+latency-record:
+	NUM_CORES=$(NUM_CORES) bash tb/run_bench.sh +test=workload +test=latency
+	python3 scripts/latency_record.py --tables $(LATENCY_TABLES) $(LATENCY_LOGS)
+
+# Frame 1 of the latency run comes out one cycle early
+latency-record-fails:
+	@mkdir -p $(OWN_CASES)
+	awk '/: frame 1 \(vector [0-9]+\) out, 32 beats match/ { sub(/[0-9]+ cycles after/, ($$(NF - 6) - 1) " cycles after") } 1' \
+		$(LATENCY_GATESIM)/run.test=latency.ones.log > $(OWN_CASES)/latency_early_frame.log
+	$(call own_must_fail,python3 scripts/latency_record.py final/ones=$(LATENCY_GATESIM)/run.test=workload.ones.log final/ones=$(OWN_CASES)/latency_early_frame.log,$(OWN_LOGS)/latency_early_frame.log,decoder free is [^;]* not equal)
+
 # Lock, design, bench, coverage and mutants, as CI runs them
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

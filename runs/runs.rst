@@ -50,7 +50,9 @@ Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r03-mutants.rst``, ``r04-clock-tree.rst``,
 ``r05-clock-tree-and-reset.rst``, ``r06-first-route.rst``,
 ``r09-routed.rst``, ``r10-tree-and-grid.rst``, ``r11-root-gates.rst``,
-``r12-port-enables.rst``, ``r13-clean-checkout.rst``.
+``r12-port-enables.rst``, ``r13-clean-checkout.rst``. The latency and
+frame time of every frame, on the RTL and on r13's final netlist, are in
+``latency-record.rst``.
 
 Runs r05b and r06 share their synthesis and placement. Run r07 is the
 placement of CI's clean-clone run below, with the loader's ready flop closing

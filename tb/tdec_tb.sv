@@ -573,6 +573,9 @@ module tdec_tb;
       frames[frame].output_tick = tick;
       if (!frames[frame].started)
         fail($sformatf("%s is output without a stat_frame_start pulse", frame_name(frame)));
+      $display("cycle %0d: %s first beat, started at cycle %0d, stored at cycle %0d, %0d cycles from its start, %0d from its last stored beat",
+               tick, frame_name(frame), frames[frame].start_tick, frames[frame].stored_tick,
+               tick - frames[frame].start_tick, tick - frames[frame].stored_tick);
     end
 
     // Compare with the vectors
