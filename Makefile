@@ -19,6 +19,7 @@ help:
 	@echo "  finish          final report and GDS"
 	@echo "  ir-sources      IR-drop feed points from the floorplan's M9 straps"
 	@echo "  views           hand-off views of the routed block in build/views"
+	@echo "  views-check     the views read back as a macro in a small top level"
 	@echo "  signoff         finish, views, signoff and the own checks"
 	@echo "  check-placed    flow checks on the placed design"
 	@echo "  check-floorplan floorplan and scan targets on the placed design"
@@ -130,6 +131,31 @@ views:
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/tdec.spef
 	cp constraints/tdec_common.sdc constraints/tdec_func.sdc constraints/tdec_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
+
+# Read the views back as a macro in a small top level, once for each corner.
+# VIEWS_DIE is the die fixed at RTL freeze.
+VIEWS_CHECK := build/views_check
+VIEWS_DIE := 212.274 133.650
+VIEWS_CHECK_RUN = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_CHECK) VIEWS_DIE="$(VIEWS_DIE)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -threads 1 -no_init -no_splash -exit scripts/views_check.tcl
+
+.PHONY: views-check views-check-fails
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@status=0; \
+	for corner in slow fast; do \
+		VIEWS_CORNER=$$corner $(VIEWS_CHECK_RUN) 2>&1 | tee $(VIEWS_CHECK)/views_check_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# A LEF without the pin m_axis_tvalid, and a fast view without that pin's
+# clock-to-output arc, must each fail
+views-check-fails:
+	@mkdir -p $(VIEWS_CHECK)/cases
+	sed '/^  PIN m_axis_tvalid$$/,/^  END m_axis_tvalid$$/d' $(VIEWS)/tdec.lef > $(VIEWS_CHECK)/cases/no_pin.lef
+	sed '/pin("m_axis_tvalid")/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' $(VIEWS)/tdec_fast.lib > $(VIEWS_CHECK)/cases/no_arc_fast.lib
+	$(call own_must_fail,VIEWS_CORNER=slow VIEWS_LEF=$(VIEWS_CHECK)/cases/no_pin.lef $(VIEWS_CHECK_RUN),$(VIEWS_CHECK)/views_check_no_pin.log,FAIL: LEF lacks pin m_axis_tvalid)
+	$(call own_must_fail,VIEWS_CORNER=fast VIEWS_LIB=$(VIEWS_CHECK)/cases/no_arc_fast.lib $(VIEWS_CHECK_RUN),$(VIEWS_CHECK)/views_check_no_arc.log,FAIL: m_axis_tvalid has no clock-to-output arc)
 
 # The whole level from the sources: layout to GDS, views, sign-off and the
 # project's own checks. Sign-off failures do not stop the own checks.

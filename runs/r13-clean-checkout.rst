@@ -196,3 +196,40 @@ The repair is not timing-driven, and these nets lie on the arrays' critical
 paths, so the split costs more than the later repair is known to recover.
 It was not adopted. Splitting the few nets whose routed slew comes near the
 limit, before detailed routing, is the next step.
+
+The hand-off views read back
+----------------------------
+
+``make views-check`` later read r13's views back as a macro in a small top
+level, in one session for each corner, and ``make views-check-fails`` ran it
+on the two bad copies. Both corners pass in about a second each::
+
+    Signal pins: 255 of 255 found, shapes by layer: M5 135 M4 120
+    Supply pin VDD: 39 straps on M9, widths in um: 2.000 39
+    Obstructed layers: M1 M2 M3 M4 M5 M6 M7 M8 M9
+    Latency inside the block, clk rising: 371.99 to 534.63 ps
+    Arcs: 314 from the port clocks
+      status          output clk      budget  500 ps: clock-to-output 845.4 ps; slack setup 26.6, hold 267.1 ps
+    PASS: views_check slow: tdec 212.274 x 133.650 um, 255 signal pins and 2 supply pins, 314 port arcs, clocks axil_clk and clk
+      core reset      input  clk      budget  500 ps: setup -105.0, hold 229.5 ps; slack setup 276.2, hold 2.0 ps
+    PASS: views_check fast: tdec 212.274 x 133.650 um, 255 signal pins and 2 supply pins, 314 port arcs, clocks axil_clk and clk
+    PASS: the check rejected the bad input (FAIL: LEF lacks pin m_axis_tvalid)
+    PASS: the check rejected the bad input (FAIL: m_axis_tvalid has no clock-to-output arc)
+
+Every port arc leaves a positive margin against its budget at both corners
+when the budget is counted from sign-off's mean clock arrival, and the
+smallest is the hold of ``rst_n`` at the fast corner, 45.0 ps before derates
+and uncertainty (Integration notes, section "Port timing"). The block's own
+sign-off misses that hold by 6.0 ps.
+
+Two hazards of the tools came up. OpenROAD linked the top level to the
+abstract without ``m_axis_tvalid`` and gave no warning, leaving that
+connection out. And with ideal clocks, a session that loaded both models as
+two corners took the slow model's internal clock latency at the fast corner
+too, 372.0 ps in place of 220.7 ps.
+
+A search with OpenSTA on r13's netlist found no path from an input port to an
+SRAM pin or from an SRAM pin to an output port, so the port arcs do not rest
+on the typical-only SRAM model. Pin access and routing to the macro at a
+chip level, the merge of SRAM layouts into the GDS and the SPEF were not
+checked.

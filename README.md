@@ -9,7 +9,8 @@ permutation polynomial interleavers. It is delivered as one hard macro,
 output and an AXI4-Lite register block.
 
 The documents are in `doc/`: the specification, the decoding algorithm, the
-interface (ports, registers and their behaviour) and the design review table.
+interface (ports, registers and their behaviour), the integration notes for
+the chip around the block and the design review table.
 
 ![Routed layout of run r13, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
 
@@ -94,6 +95,7 @@ use and fails if a tool is missing.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages |
 | `make eco` | the routed ECO of `flow/eco.tcl` again on the detailed route, then finish |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
+| `make views-check`, `make views-check-fails` | the views read back as a macro in a small top level at each corner, and the check on a LEF and a Liberty view with a pin or an arc removed |
 | `make signoff` | the whole level: layout to GDS, views, the full `signoff` run and the own checks |
 | `make own`, `make own-fails` | the project's own checks, and each on its bad input |
 
