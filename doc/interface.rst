@@ -4,7 +4,13 @@ Interface
 The decoder takes frames of 2,048 channel LLRs on a 64-bit AXI4-Stream input
 and returns 1,024 decoded bits per frame on a 32-bit AXI4-Stream output. A
 small AXI4-Lite register block gives identification, counters and status.
-Every input frame gives exactly one output frame, in order.
+Every input frame gives exactly one output frame, in order, unless a core
+reset drops it.
+
+In this chapter an edge is a rising edge of ``clk`` unless ``axil_clk`` is
+named, and a cycle is a ``clk`` cycle. A transfer is accepted at the edge that
+samples its valid and its ready both high. An output that rises or falls at
+an edge is first sampled with its new value at the next edge.
 
 Ports
 -----
@@ -31,69 +37,28 @@ port                    dir   width clock      function
 ``s_axil_awvalid``      in    1     axil_clk
 ``s_axil_awready``      out   1     axil_clk
 ``s_axil_wdata``        in    32    axil_clk
-``s_axil_wstrb``        in    4     axil_clk
+``s_axil_wstrb``        in    4     axil_clk   only bit 0 is used
 ``s_axil_wvalid``       in    1     axil_clk
-``s_axil_wready``       out   1     axil_clk
+``s_axil_wready``       out   1     axil_clk   equal to ``s_axil_awready``
 ``s_axil_bresp``        out   2     axil_clk   always OKAY (0)
 ``s_axil_bvalid``       out   1     axil_clk
 ``s_axil_bready``       in    1     axil_clk
 ``s_axil_araddr``       in    8     axil_clk   byte address
 ``s_axil_arvalid``      in    1     axil_clk
 ``s_axil_arready``      out   1     axil_clk
-``s_axil_rdata``        out   32    axil_clk
+``s_axil_rdata``        out   32    axil_clk   valid only while ``s_axil_rvalid`` is high
 ``s_axil_rresp``        out   2     axil_clk   always OKAY (0)
 ``s_axil_rvalid``       out   1     axil_clk
 ``s_axil_rready``       in    1     axil_clk
 ``scan_en``             in    1                scan shift enable, 0 in functional mode
-``scan_in``             in    16               scan chain inputs
-``scan_out``            out   16               scan chain outputs
+``scan_in``             in    16    see note   scan chain inputs
+``scan_out``            out   16    see note   scan chain outputs
 ======================= ===== ===== ========== =================================================
 
-Clocks and resets
------------------
-
-``axil_clk`` has half the frequency of ``clk``, and each of its rising edges
-coincides with a rising edge of ``clk`` at the pins. The two clocks are timed
-together, so signals cross between them without synchronizers.
-
-Both resets are synchronous and active low. Hold ``rst_n`` low for at least two
-``clk`` cycles and ``axil_rst_n`` low for at least one ``axil_clk`` cycle. Each
-reset may be asserted alone, at any time.
-
-A core reset is counted in ``clk`` edges. R0 is the first edge that samples
-``rst_n`` low, and R1 the first edge that samples it high again.
-
-* The handshake and status outputs (``s_axis_tready``, ``m_axis_tvalid``,
-  ``m_axis_tlast``, ``m_axis_tuser``, ``stat_busy`` and ``stat_frame_start``)
-  are low from R0 until R1 + 3. They come from flops, so they can still be
-  high in the cycle before R0, and a transfer at R0 completes normally.
-* The core logic is reset at the edges R0 + 3 to R1 + 2. The delay lets a
-  beat accepted at R0, and a register write accepted up to two cycles later,
-  act before the logic behind them is reset. No port accepts a transfer while
-  the core logic is in reset.
-* Every frame in the decoder is dropped, whether it is being loaded, waiting,
-  being decoded or being output, and its remaining output beats are never
-  sent. A beat accepted at R0 is dropped with the frame that it belongs to.
-* The counters and ``LAST_STATUS`` are cleared.
-* The AXI4-Lite slave accepts no new transaction after the first
-  ``axil_clk`` edge at or after R0, until the core is out of reset (see
-  "Registers"). A response that is already pending is still given.
-
-``s_axis_tready`` can rise again after R1 + 3, so the first beat after a core
-reset is accepted at R1 + 4 at the earliest. That beat is always beat 0 of a
-new frame. A source that resumes a frame interrupted by the reset therefore
-produces one output frame from the remaining beats. Ended by ``tlast`` before
-256 beats, it is a frame with an early ``tlast`` and has ``EARLY`` set in its
-status.
-
-While ``axil_rst_n`` is low, every AXI4-Lite ready and valid output is low and
-any transaction in progress is abandoned. The core keeps decoding and counting.
-
-A clear command acts exactly once for each write that is accepted. A reset of
-either domain alone never creates a clear and never loses one that was
-accepted before it. A transfer offered in the first cycle after either reset
-ends is held by its source and is accepted at the edge given above for the
-stream, and under "Registers" for AXI4-Lite.
+Chains 0 to 14 are timed on ``clk`` and chain 15 on ``axil_clk``. Every
+output is driven by flops or is constant, and no input reaches an output in
+the same cycle, except that ``axil_rst_n`` gates the AXI4-Lite ready and valid
+outputs directly.
 
 LLR stream
 ----------
@@ -103,11 +68,10 @@ one per byte lane, lane i in bits 8i + 7 to 8i. Each LLR is a 6-bit two's
 complement number in bits 5 to 0 of its lane. Bits 7 and 6 are ignored, and
 -32 is read as -31. ``s_axis_tlast`` marks beat 255.
 
-The decoder holds two frame buffers. A beat is accepted (``s_axis_tready``
-high) while a buffer is being filled. A frame whose last beat is stored waits
-in its buffer until the decoder is free, and the buffer is free again once that
-frame has been decoded. When both buffers hold frames, ``s_axis_tready`` stays
-low and the offered beat waits.
+The decoder holds two frame buffers and fills them in turn. A beat is
+accepted (``s_axis_tready`` high) while the buffer to fill is free. A frame
+whose last beat is stored waits in its buffer until the decoder is free, and
+the buffer is free again once that frame has been decoded.
 
 Two framing errors are handled so that every frame still produces one output
 frame with the same latency:
@@ -138,105 +102,245 @@ tuser bits  field         meaning
 =========== ============= ==========================================================
 
 The reorder buffer shifts one decision out per cycle, so the beats of a frame
-are paced. Beat 0 is presented within 16 cycles of the frame's last decision,
-and each later beat 33 cycles after the one before it while
-``m_axis_tready`` is high. ``m_axis_tvalid`` is low between beats, and the
-last beat comes 1,023 cycles after the first.
+are paced. Beat 0 is offered at the second edge after the one at which the
+frame's decoding ends (``STATUS`` bit ``DECODING`` falls), and each later
+beat 33 cycles after the one before it while ``m_axis_tready`` is high.
+``m_axis_tvalid`` is low between beats, and the last beat comes 1,023 cycles
+after the first.
 
 The stream follows the AXI4-Stream rules. Once ``m_axis_tvalid`` is high, it
-and the data stay unchanged until the beat is accepted. While the output is
-stalled, decoding of the next frame goes on until it reaches its iteration-5
-outer pass, where it waits until the stalled frame's last beat is accepted.
+and the data stay unchanged until the beat is accepted, unless a core reset
+begins. Behaviour under backpressure is given in section "Where requests
+meet".
 
 Timing
 ------
 
-===================== =========================================================== ===========
-figure                definition                                                  bound
-===================== =========================================================== ===========
-frame time            cycles between the starts of consecutive frames under        23,000
-                      back-to-back input with the output always ready
-latency               cycles from a frame's last stored beat to its first output  23,200
-                      beat, when the last beat arrives with no frame being
-                      decoded or waiting and the output ready
-===================== =========================================================== ===========
+=============== =================================================================
+figure          definition
+=============== =================================================================
+frame time      cycles between the ``stat_frame_start`` pulses of consecutive
+                frames under back-to-back input with the output always ready
+latency         cycles from the edge that accepts a frame's last stored beat to
+                the edge that accepts its first output beat, when the last beat
+                arrives with no frame being decoded or waiting and the output
+                ready
+=============== =================================================================
 
-The bounds are those of the two-window build (``WINDOWS = 2``), which the
-requirements set at twice the four-window figures of 11,500 and 11,600
-cycles.
+The limits on both and the measured figures are in the specification,
+section "Schedule and cycle budget". The latency is the same for every frame,
+including frames with framing errors. A frame that arrives while another is
+being decoded waits for it, so its latency from the last beat is longer.
+Under back-to-back input the time from the edge that samples
+``stat_frame_start`` high to the edge that accepts the frame's first output
+beat is the same for every frame (21,495 cycles in r13).
 
-The latency is the same for every frame, including frames with framing
-errors. A frame that arrives while another is being decoded waits for it, so
-its latency from the last beat is longer. Under back-to-back input the time
-from ``stat_frame_start`` to the frame's first output beat is the same for
-every frame. The measured figures are given in the run records.
-
-``stat_frame_start`` pulses for one cycle in the cycle in which a frame's first
-pass starts. ``stat_busy`` is high from the first accepted beat of a frame
-until the last output beat of the last frame held is accepted.
+``stat_frame_start`` is high for one cycle. It rises at the second edge
+after the one that accepts the frame's last stored beat if the decoder is
+free, and otherwise at the edge after the previous frame's decoding ends.
+``stat_busy`` rises at the edge that accepts a frame's first beat and falls at
+the edge that accepts the last output beat of the last frame held.
 
 Registers
 ---------
 
 The register block is an AXI4-Lite slave with an 8-bit byte address and 32-bit
-data. Address bits 1 and 0 are ignored. Reads of unmapped addresses return
-zero, writes to them are ignored, and every response is OKAY.
+data. Address bits 1 and 0 are ignored. Reads of unmapped addresses (0x24 to
+0xFF) return zero, writes to them and to read-only registers are ignored, and
+every response is OKAY. The reset values are those after a core reset.
 
-======= =================== ===== =================================================
-address name                type  contents
-======= =================== ===== =================================================
-0x00    ``ID``              RO    0x54444543
-0x04    ``CONFIG``          RO    bits 7:0 window datapaths per array (2), bits 15:8
-                                  iterations (6), bits 31:16 frame bits (1024)
-0x08    ``STATUS``          RO    bit 0 busy, bit 1 buffer 0 holds a frame, bit 2
-                                  buffer 1 holds a frame, bit 3 decoding, bit 4
-                                  output pending
-0x0C    ``FRAMES_IN``       RO    frames whose last beat was stored
-0x10    ``FRAMES_OUT``      RO    frames whose last output beat was accepted
-0x14    ``FRAMING_ERRORS``  RO    frames with ``EARLY`` or ``LONG`` set, counted at
-                                  the last stored beat
-0x18    ``DISAGREE_FRAMES`` RO    frames output with ``AGREE`` clear
-0x1C    ``LAST_STATUS``     RO    bits 15:0 the status of the last frame output
-0x20    ``CONTROL``         WO    bit 0 ``CLEAR``: clear the four counters and
-                                  ``LAST_STATUS``. Reads as zero
-======= =================== ===== =================================================
+======= =================== ====== ============ ==============================================
+address name                access reset        contents
+======= =================== ====== ============ ==============================================
+0x00    ``ID``              RO     0x54444543   "TDEC" in ASCII
+0x04    ``CONFIG``          RO     0x04000602   bits 7:0 window datapaths per array (2),
+                                                bits 15:8 iterations (6), bits 31:16 frame
+                                                bits (1024)
+0x08    ``STATUS``          RO     0x00000000   decoder state, see below
+0x0C    ``FRAMES_IN``       RO     0x00000000   frames whose last beat was stored
+0x10    ``FRAMES_OUT``      RO     0x00000000   frames whose last output beat was accepted
+0x14    ``FRAMING_ERRORS``  RO     0x00000000   frames with ``EARLY`` or ``LONG`` set,
+                                                counted with ``FRAMES_IN``
+0x18    ``DISAGREE_FRAMES`` RO     0x00000000   frames output with ``AGREE`` clear
+0x1C    ``LAST_STATUS``     RO     0x00000000   bits 15:0 the status of the last frame
+                                                output, bits 31:16 zero
+0x20    ``CONTROL``         WO     reads 0      bit 0 ``CLEAR``: write 1 to clear the four
+                                                counters and ``LAST_STATUS``
+======= =================== ====== ============ ==============================================
 
-The counters are 32 bits wide and wrap around. A write acts on ``CONTROL``
-only where ``s_axil_wstrb[0]`` is set.
+The counters are 32 bits wide and wrap around. ``FRAMES_IN`` and
+``FRAMING_ERRORS`` count at the second edge after the edge that accepts a
+frame's last stored beat. ``FRAMES_OUT``, ``DISAGREE_FRAMES`` and
+``LAST_STATUS`` change at the edge that accepts a frame's last output beat. A
+write clears only if ``s_axil_wstrb[0]`` and ``s_axil_wdata[0]`` are both
+set.
 
-``s_axil_arready`` is high whenever no read response is pending, so a read is
-accepted at the first ``axil_clk`` edge at which ``s_axil_arvalid`` is high.
-``s_axil_rvalid`` rises after that edge with the data sampled there.
+===== ==================== ===========================================================
+bit   field                set while
+===== ==================== ===========================================================
+0     ``BUSY``             ``stat_busy`` is high
+1     ``BUFFER_0``         frame buffer 0 holds a whole frame that is not yet decoded
+2     ``BUFFER_1``         frame buffer 1 holds a whole frame that is not yet decoded
+3     ``DECODING``         a frame is being decoded, from its ``stat_frame_start``
+4     ``OUTPUT_PENDING``   a decoded frame has output beats not yet accepted
+31:5                       zero
+===== ==================== ===========================================================
 
-A write is accepted one cycle after ``s_axil_awvalid`` and ``s_axil_wvalid``
-are first seen high together with no write response pending.
-``s_axil_awready`` and ``s_axil_wready`` rise together for that one cycle, and
-``s_axil_bvalid`` rises after the accepting edge. The registered ready keeps
-the port's input budget and output budget in separate cycles, because both
-together exceed the ``axil_clk`` period.
+Let E be the edge at which ``DECODING`` falls for a frame. Its buffer bit
+falls and ``OUTPUT_PENDING`` rises at E + 1, and ``OUTPUT_PENDING`` falls at
+the edge that accepts the frame's last output beat. A buffer bit rises at the
+edge after the one that accepts the frame's last stored beat.
 
-The slave follows the core reset through a flop on ``axil_clk``, because
-its ready outputs must come from ``axil_clk`` flops to meet the port budgets.
-With A0 the first ``axil_clk`` edge at or after R0, a read or a write can
-still be accepted at A0. It completes against the core as it was before the
-reset: a read returns the values of that edge, and a clear acts at the next
-``clk`` edge, before the core logic is reset at R0 + 3. With A1 the first
-``axil_clk`` edge at or after R1 + 3, no transfer is accepted after A0 up to
-and including A1, and transfers are accepted again from the edge after A1. A read or a write that is offered during a core reset, and
-held, is therefore accepted at the ``axil_clk`` edge that follows A1.
+A read is accepted at the first ``axil_clk`` edge at which
+``s_axil_arvalid`` is high and no read response is pending.
+Outside a reset, ``s_axil_arready`` is high whenever no read response is
+pending. The read
+returns the register values of the cycle before the accepting edge, and
+``s_axil_rvalid`` rises at that edge.
 
-Because ``axil_rst_n`` acts directly on the ready and valid outputs, they are
-low for the whole of a register reset, including its first cycle. A read or
-a write offered in the first cycle after a register reset ends follows the
-rules above.
+A write is accepted at the ``axil_clk`` edge after the first one that samples
+``s_axil_awvalid`` and ``s_axil_wvalid`` high together with no write response
+pending. ``s_axil_awready`` and ``s_axil_wready`` are high together for that
+one ``axil_clk`` cycle, and ``s_axil_bvalid`` rises at the accepting edge. A
+``CLEAR`` acts at the ``clk`` edge after the accepting edge.
 
-Where requests meet:
+With ``s_axil_rready`` and ``s_axil_bready`` held high, a read can be
+accepted every second ``axil_clk`` cycle and a write every third.
 
-* A read and a write accepted in the same cycle are independent. A read of a
-  counter in the cycle that a clear is accepted returns the value before the
-  clear.
-* A clear takes effect in the core one ``clk`` cycle after the write is
-  accepted, before any later read can be accepted, so a read accepted after
-  the write response returns the cleared value.
-* A clear and a counted event in the same ``clk`` cycle: the clear wins and
-  the event is not counted.
+Clocks and resets
+-----------------
+
+``axil_clk`` has half the frequency of ``clk``, and each of its rising edges
+coincides with a rising edge of ``clk`` at the pins. The two clocks are timed
+together, so signals cross between them without synchronizers.
+
+Both resets are synchronous and active low. Hold ``rst_n`` low for at least two
+``clk`` cycles and ``axil_rst_n`` low for at least one ``axil_clk`` cycle.
+Assert both at power-up. After that, each reset may be asserted alone, at any
+time, with the outcomes below.
+
+Core reset
+~~~~~~~~~~
+
+A core reset is described by these edges:
+
+====== ==========================================================================
+edge   definition
+====== ==========================================================================
+R0     the first edge that samples ``rst_n`` low
+R1     the first edge that samples ``rst_n`` high again
+A0     the first ``axil_clk`` edge at or after R0
+A1     the first ``axil_clk`` edge at or after R1 + 3
+====== ==========================================================================
+
+* A stream beat or an output beat can still be accepted at R0, and an
+  AXI4-Lite read or write at A0. They complete normally, and a ``CLEAR``
+  accepted at A0 acts before the core logic is reset.
+* ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+  ``stat_busy`` and ``stat_frame_start`` go low at R0 and can rise again at
+  R1 + 3 at the earliest. The first beat after a core reset is accepted at
+  R1 + 4 at the earliest.
+* The core logic is reset at the edges R0 + 3 to R1 + 2. No port accepts a
+  transfer while the core logic is in reset.
+* Every frame in the decoder is dropped, whether it is being loaded, waiting,
+  being decoded or being output, and its remaining output beats are never
+  sent. A beat accepted at R0 is dropped with the frame that it belongs to.
+* The counters and ``LAST_STATUS`` are cleared. ``axil_rst_n`` does not
+  clear them.
+* The AXI4-Lite slave accepts nothing after A0 up to and including A1, and
+  accepts again from the ``axil_clk`` edge after A1. A response that is
+  already pending is still given.
+
+The first beat accepted after a core reset is always beat 0 of a new frame.
+A source that resumes a frame interrupted by the reset therefore produces one
+output frame from the remaining beats. Ended by ``tlast`` before 256 beats,
+it is a frame with an early ``tlast`` and has ``EARLY`` set in its status.
+
+Register reset
+~~~~~~~~~~~~~~
+
+While ``axil_rst_n`` is low, every AXI4-Lite ready and valid output is low,
+including in the cycle in which it falls, and any transaction in progress is
+abandoned with its response. The core keeps loading, decoding and counting,
+and the registers keep their values. A ``CLEAR`` write accepted before the
+reset still clears the counters, even if its response is lost.
+
+Let X be the first ``axil_clk`` edge that samples ``axil_rst_n`` high. A read
+offered in the cycle before X is accepted at X, and a write at the
+``axil_clk`` edge after X, by the usual rules (section "Registers").
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - AXI4-Lite read and write offered in the same cycle
+     - The read is accepted first, at the first ``axil_clk`` edge, and the
+       write at the next. The read returns the values from before any clear
+       that the write makes.
+   * - Read accepted at the same edge as a ``CLEAR`` write
+     - The read returns the values from before the clear. A read of
+       ``CONTROL`` returns zero at any time.
+   * - Read accepted after a ``CLEAR`` write
+     - A read accepted at the next ``axil_clk`` edge returns zero in every
+       counter and in ``LAST_STATUS``. Events from that edge on are counted
+       again.
+   * - Counted event at the ``clk`` edge at which a clear acts
+     - The clear wins and the event is not counted. For a write accepted at
+       edge A, a last output beat accepted at A + 1 is not counted, one at A
+       or earlier is cleared, and one at A + 2 or later is counted. A frame
+       whose last stored beat is accepted at A - 1 is likewise missing from
+       ``FRAMES_IN`` and ``FRAMING_ERRORS``.
+   * - Write address and write data offered in different cycles
+     - Neither is accepted until both are valid, and then both are accepted
+       at the same edge.
+   * - Second read or write while a response is pending
+     - It waits. A read is accepted at the ``axil_clk`` edge after the one
+       that takes its read response, and a write at the second
+       ``axil_clk`` edge after the one that takes its write response. The
+       order in which you take the two responses is free.
+   * - ``CLEAR`` written while a frame is loaded, decoded or output
+     - Only the counters and ``LAST_STATUS`` change. The frame goes on and
+       is counted in ``FRAMES_OUT`` when its last beat is accepted, so
+       ``FRAMES_OUT`` can exceed ``FRAMES_IN`` after a clear.
+   * - ``STATUS`` or a counter read while it changes
+     - Every field comes from the same cycle, the one before the accepting
+       ``axil_clk`` edge, and a change at that edge shows in the next read.
+       A read accepted at E + 1 (section "Registers") finds neither
+       ``DECODING`` nor ``OUTPUT_PENDING`` set, while ``BUSY`` and the
+       frame's buffer bit are still set.
+   * - Input while both buffers hold frames
+     - ``s_axis_tready`` is low and the offered beat waits. With E as in
+       section "Registers", ``s_axis_tready`` rises at E + 1 together with
+       ``stat_frame_start`` of the waiting frame, one edge before the
+       finished frame's beat 0 is offered, so the beat is accepted at E + 2
+       at the earliest. While the beats after a long frame are discarded,
+       ``s_axis_tready`` stays high even with both buffers full.
+   * - Output backpressure
+     - The offered beat and its data hold. The next beat is offered 33 cycles
+       after the held one was offered, or at the edge that accepts the held
+       one, whichever is later.
+   * - Output backpressure while the next frame is decoded
+     - The next frame decodes up to its iteration-5 outer pass and waits
+       there. It starts that pass at the edge after the stalled frame's last
+       beat is accepted, at the earliest. It cannot finish while the stalled
+       frame is output. The free buffer fills, and then ``s_axis_tready``
+       stays low.
+   * - Core reset while the register domain runs
+     - The register block stays out of reset and takes nothing from after
+       A0 up to A1 (section "Core reset").
+   * - Register reset while the core runs
+     - Frames, counters and ``STATUS`` are not affected (section "Register
+       reset").
+   * - Access in the first cycle after a core reset ends
+     - A stream beat offered after R1 is accepted at R1 + 4 at the earliest,
+       as beat 0 of a new frame. An AXI4-Lite read or write offered after R1
+       is accepted at the ``axil_clk`` edge after A1, which is R1 + 5 or
+       R1 + 6, and a read returns zero counters.
+   * - Access in the first cycle after a register reset ends
+     - A read is accepted at X, a write at the ``axil_clk`` edge after X
+       (section "Register reset").

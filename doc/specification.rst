@@ -3,14 +3,12 @@ Erodium-TDEC specification
 
 Erodium-TDEC decodes a three-stage serially concatenated turbo code on
 1,024-bit frames for a deep-space telemetry ground receiver. You receive it as
-one hard macro, ``tdec``, on ASAP7 at 1.0 GHz, with about 48,000 placed cells
-and ten SRAM macros. The receiver carries four of these decoders, one per
-downlink channel.
+one hard macro, ``tdec``, on ASAP7 at 1.0 GHz, with ten SRAM macros and
+68,198 placed cells, not counting taps and fillers (run r13). The receiver
+carries four of these decoders, one per downlink channel.
 
-The code, the arithmetic and the decoding schedule are defined in the chapter
-"Decoding algorithm". The ports, registers and their behaviour are defined in
-the chapter "Interface". This chapter gives the architecture, the memories,
-the clocks and the floorplan, with the sizes and margins that follow from them.
+The code and its arithmetic are defined in the chapter "Decoding algorithm",
+and the ports and registers in the chapter "Interface".
 
 Architecture
 ------------
@@ -100,6 +98,21 @@ models OR new data into the stored word. Simulation therefore uses the
 project's own models in ``tb/models``, which overwrite the word and read X
 while chip enable is low.
 
+The sizes follow from the frame. A channel macro holds one frame of 2,048
+LLRs as 256 rows of eight 8-bit lanes, and the second one lets the next frame
+load while the first is decoded. Each extrinsic memory holds 2,048 8-bit
+values as 512 rows of four lanes, split by row parity into two banks of 256
+rows, so every macro is used in full. The ten macros hold 96 kbit and take
+15.3% of the core.
+
+================ ================ ===== ============
+macro            size             count area
+================ ================ ===== ============
+fakeram7_256x32  8.36 x 42 um     8     2,808.96 um2
+fakeram_256x64   16.72 x 42 um    2     1,404.48 um2
+total                             10    4,213.44 um2
+================ ================ ===== ============
+
 Window datapath
 ---------------
 
@@ -128,12 +141,27 @@ array's next pass.
 Size
 ----
 
-The first synthesis at four windows gave 78,960 cells, 89% of them in the
-three arrays (run record r01). The stores are the same at either window count,
-while two windows halve the add-compare-select and extrinsic datapaths. Two
-windows bring the placed design nearest the planned 48,000 cells, so the
-design is built with ``WINDOWS = 2``. The frame time and latency double, which
-the requirements accept for two windows.
+The plan started from about 48,000 placed cells. The first synthesis at four
+windows gave 78,960 cells, 89% of them in the three arrays (run r01). The
+stores are the same at either window count, while two windows halve the
+add-compare-select and extrinsic datapaths, so the design is built with
+``WINDOWS = 2``. The frame time and latency double, and the specification's
+limits on them are set for two windows (section "Schedule and cycle budget").
+
+The planned size is now the measured size at two windows:
+
+=============================== ========== =====================
+netlist                         cells      run
+=============================== ========== =====================
+synthesis, four windows         78,960     r01, commit 4448dc9
+synthesis, two windows          63,401     r01, commit b8cebb1
+synthesis, frozen RTL           63,939     r13
+final layout                    68,198     r13
+=============================== ========== =====================
+
+The count of the final layout includes the clock tree, the repair buffers
+and the clock gates, and leaves out the 4,247 tap cells and the fillers. The
+specification's limit is 96,000 cells, twice the first plan.
 
 The RTL is frozen at commit 8a97c9f, and the outline with it (section
 "Floorplan"). A later RTL change needs a reason from a report, a review or a
@@ -148,24 +176,35 @@ pipeline, the last backward sub-window, the extrinsic pipeline, the write
 pipeline and the handover. At two windows every step takes two cycles, one
 for each half of the ranges, and the last backward sub-window takes 32 cycles.
 
-========================================================== ============ ============
-item                                                       4 windows    2 windows
-========================================================== ============ ============
-step cycles, iterations 1 to 5 (512 + 512 + 256 + 512)     8,960        17,920
-step cycles, iteration 6 (512 + 512 + 256)                 1,280        2,560
-pass overhead, 23 passes                                   about 650    about 1,010
-frame time, measured                                       10,886       21,494
-throughput bound                                           11,500       23,000
-latency, measured                                          10,890       21,498
-latency bound                                              11,600       23,200
-========================================================== ============ ============
+The frame time and the latency are defined in the chapter "Interface",
+section "Timing". The specification's limits on them are the requirements'
+four-window bounds of 11,500 and 11,600 cycles, doubled for two windows. The
+budget at two windows:
 
-The measured figures come from the bench's ``test=workload`` run at commit
-b8cebb1. The first pass starts three cycles after the frame's last stored
-beat, and the first output beat follows the last decision by one cycle.
+================================================== ========== ==========
+item                                               cycles     source
+================================================== ========== ==========
+steps, iterations 1 to 5 (512 + 512 + 256 + 512)   17,920     derived
+steps, iteration 6 (512 + 512 + 256)               2,560      derived
+pass overhead, 23 passes (about 44 each)           1,014      r13
+frame time, measured                               21,494     r13
+frame time, limit                                  23,000
+latency, measured                                  21,498     r13
+latency, limit                                     23,200
+================================================== ========== ==========
 
-Every pipeline stage added to a pass adds 23 steps' worth of overhead to the
-frame, so a stage is added only where a placed path needs it.
+The measured figures are those of ``signoff``'s bench run ``test=workload``
+in r13, and r09 and r11 read the same. The pass overhead is the measured
+frame time less the step cycles. This leaves 1,506 cycles (6.5%) below the
+frame-time limit and 1,702 cycles (7.3%) below the latency limit. At 1.0 GHz
+the measured frame time carries 47.6 Mbit/s of decoded data per decoder, and
+the limit 44.5 Mbit/s.
+
+If the decoder is free, a frame's first pass starts at the second edge after
+the one that accepts its last stored beat. Its first output beat is offered
+from the fourth cycle after the edge at which the reorder buffer takes its
+last decision. Every pipeline stage added to a pass adds one cycle to the pass
+and 23 to the frame, so a stage is added only where a placed path needs it.
 
 The disagreement count compares the iteration-5 and iteration-6 decisions. The
 reorder buffer is written in the iteration-5 outer pass, and in the
@@ -208,6 +247,71 @@ the clock root, ahead of the clock tree's insertion delay. Each reset flop and
 the gate's enable logic are placed beside the gate before the tree is built,
 so the flop gets a leaf near the root.
 
+Clock budget
+------------
+
+Sign-off times every path with the specification's clock uncertainty of
+30 ps for setup and 8 ps for hold, and with 5% on-chip variation on cells and
+nets. The SRAM macros have only a typical timing view, so their cell delays
+get 10% instead. A register-to-register path at the slow corner has this
+budget:
+
+=========================================== ============== =====
+item                                        value          run
+=========================================== ============== =====
+``clk`` period                              1,000 ps
+setup uncertainty                           30 ps
+setup time of a scan flop (SDFHx1, LVT)     about 29 ps    r02
+left for launch, logic and local skew       about 941 ps
+worst setup slack, slow corner              +10.4 ps       r13
+clock insertion, slow corner                539 to 690 ps  r13
+``clk`` skew, slow and fast corner          151, 124 ps    r13
+=========================================== ============== =====
+
+Paths between the register block and the core get one ``clk`` period,
+because every ``axil_clk`` edge is also a ``clk`` edge.
+
+The port budgets count from the mean clock arrival at the port registers, and
+sign-off requires every port register to be clocked within 50 ps of that
+mean. An LLR input arrives 450 ps after the mean, so it has about
+1,000 - 450 - 50 - 30 - 29 = 441 ps for its buffer and logic to the earliest
+port register. In r13, 7 of the 275 port registers were more than 50 ps from
+their mean, the worst ``reset_delay[0]`` at 58.6 ps.
+
+The AXI4-Lite ports have 1,100 ps outside the block in each direction, which
+together exceed the 2,000 ps ``axil_clk`` period. No path may therefore run
+from an AXI4-Lite input to an AXI4-Lite output in one cycle, and the register
+block raises its write readies one cycle after it sees both valids.
+
+Hold margin
+-----------
+
+The flow repairs hold to 60 ps at global route (``HOLD_SLACK_MARGIN``),
+well above the 8 ps of sign-off. On r09 the global-route estimate was up to
+55 ps optimistic on about 1% of the endpoints once the layout was extracted,
+mostly behind the long delay chains of the ungated branches and at the channel
+SRAM inputs (compared in r10). Timing of the chip as a whole also reads hold
+inside the block a few ps worse than the block alone.
+
+The repair stops at 1% of the instances, so not every endpoint reaches the
+margin. The routed ECO then slows hold paths by threshold swaps, since hold
+buffers on the routed layout need a new detailed route of the whole block
+(``make eco``).
+
+=========================================== ========================= =====
+stage                                       hold WNS, fast corner     run
+=========================================== ========================= =====
+global route, estimate                      +11.7 ps                  r13
+routed and extracted, before the ECO        -14.0 ps, 34 endpoints    r13
+after the routed ECO                        -7.5 ps, 1 endpoint       r13
+sign-off                                    -6.0 ps, 1 endpoint       r13
+=========================================== ========================= =====
+
+The endpoint left is ``rst_n`` to ``reset_delay[0]``, whose clock arrives
+58.6 ps after the mean of the port registers, which shortens the hold window
+of its input. The typical (+1.7 ps) and slow (+19.7 ps) corners pass. No
+``make eco`` has run on r13.
+
 Modes and test
 --------------
 
@@ -215,16 +319,19 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz. Every flop is a scan flop. There are 16 scan chains:
 chains 0 to 14 hold ``clk`` registers and chain 15 holds only the register
 block's ``axil_clk`` registers, so no chain mixes clocks. Clock-gate test
-enables are driven by ``scan_en``.
+enables are driven by ``scan_en``. In r13 the 16,156 ``clk`` flops make 14
+chains of 1,077 and one of 1,078, and chain 15 has 37 flops.
 
 Clock gating
 ------------
 
 The three array clock gates and the loader, reorder, prefetch and counter
-gates sit next to the clock root. Every enable of these gates comes from
-flops, because an enable from a port would leave no time for the port's input
-budget at the root. The loader's gate is open while ``s_axis_tready`` is high,
-and its capture registers take only accepted beats.
+gates sit next to the clock root. The floorplan swaps them to ICGx4 (LVT),
+because each drives its whole branch and the loader's gate reached 327 ps of
+slew as ICGx1 (r09). Every enable of these gates comes from flops, because an
+enable from a port would leave no time for the port's input budget at the
+root. The loader's gate is open while ``s_axis_tready`` is high, and its
+capture registers take only accepted beats.
 
 The prefetch's gate opens with the sequencer's start pulse and stays open
 until the prefetch has converted its last LLRs. The prefetch starts six cycles
@@ -235,15 +342,15 @@ request both ways. It opens on the offered beat rather than the accepted one,
 because acceptance depends on ``m_axis_tready`` at the port.
 
 With no frame in the decoder the root, the sequencer, the loader's input
-stage, the address generators, the permutation networks and the register
-block are clocked. The SRAM clock pins hang on the ungated tree. Synthesis
-infers register-level gates (ICGx1, test enable on ``scan_en``) from the
+stage, the address generators, the permutation networks and the register block
+are clocked. The SRAM clock pins hang on the ungated tree. Synthesis infers
+785 register-level gates (ICGx1, test enable on ``scan_en``, r12) from the
 enables of the metric stores and buffers. An enable that comes from an input
 port through logic alone gets no gate, and its flops keep a feedback
 multiplexer instead. Such a gate's clock pin would time the port path a whole
 subtree, about 90 ps, ahead of the port's other registers, which must arrive
-within 50 ps of their mean. This covers 182 flops, among them the loader's
-capture registers and the output register of the decoded stream.
+within 50 ps of their mean. This covers 182 flops (r12), among them the
+loader's capture registers and the output register of the decoded stream.
 
 Floorplan
 ---------
@@ -280,32 +387,43 @@ scan            south
 
 Signals use M1 to M7. M8 and M9 carry power only.
 
-The outline follows from the measured area and is fixed at RTL freeze. After
-the scan swap the standard cells take 10,407 um2 and the macros 4,213 um2
-(eight fakeram7_256x32 at 8.36 x 42 um and two fakeram_256x64 at 16.72 x 42
-um). At 53% starting utilization and 1.6:1 this gives a core of 210.114 x
-131.490 um (52.9% once it is snapped to the placement sites), inside a die of
-212.274 x 133.650 um. Each macro column is two macros 2.16 um apart, 86.16 um
-tall, which leaves 22.7 um above and below it. The gap keeps the M4 supply
-pins of the two macros apart, since abutted macros left the router spacing
-violations at the join that it never cleared. The logic width left between
-the columns is shared among the four bands in proportion to their cell area,
-with at least 16 um per band so that every row beside a macro is long enough
-for its taps. These figures come from run r12.
+The outline follows from the measured area of run r12 and is fixed at RTL
+freeze (``TDEC_CORE_SIZE``). After the scan swap the standard cells take
+10,407 um2 and the macros 4,213 um2, 14,620 um2 in all. At the starting
+utilization of 53% this asks for a core of 27,585 um2, which at 1.6:1 is
+210.09 x 131.30 um. Rounded up to whole sites (0.054 um) and rows (0.270 um)
+the core is 210.114 x 131.490 um, 27,628 um2, at 52.92% (r13, ``make
+own-utilization``). The die adds four rows (1.08 um) on every side, which
+gives 212.274 x 133.650 um, 28,370 um2. The specification's limit on the die
+area is 28,371 um2, so any change to the outline needs a new limit.
 
-========================================= ======================
-item                                      value
-========================================= ======================
-core                                      210.114 x 131.490 um
-die                                       212.274 x 133.650 um
-starting utilization                      52.9%
+The core must also be at least 124 um tall, the height of two macros with
+about 20 um above and below them. Each column is two macros 2.16 um apart,
+86.16 um tall, which leaves 22.7 um above and below it. The gap keeps the M4
+supply pins of the two macros apart, since abutted macros left the router
+spacing violations at the join that it never cleared (r09). The logic width
+left between the columns, 159.95 um, is shared among the four bands in
+proportion to their cell area, with at least 16 um per band so that every row
+beside a macro is long enough for its taps.
+
+Placement spreads the cells at a target density of 0.62. The clock tree,
+repair buffers and taps then raise the cell area, and the final layout of r13
+holds 15,324 um2, 55.5% of the core.
+
+========================================= ========================== =====
+item                                      value                      run
+========================================= ========================== =====
+core                                      210.114 x 131.490 um       r12
+die                                       212.274 x 133.650 um       r12
+starting utilization                      52.92%                     r13
+final utilization, taps included          55.5%                      r13
 macro column height                       86.16 um
 gap between the macros of a column        2.16 um
 space above and below each column         22.7 um
+band widths, west to east                 16.7, 40.1, 42.7, 60.4 um  r13
 keep-out in front of each macro pin edge  5 um
-M7 tracks taken by power straps           400 of 3,310 (12.1%, r11)
-scan chains                               15 of 1,076 or 1,077 flops, one of 37
-========================================= ======================
+M7 tracks taken by power straps           400 of 3,317 (12.1%)       r13
+========================================= ========================== =====
 
 Power grid
 ----------
@@ -329,7 +447,23 @@ M9    vertical    2.0       5.4      power only, block pins
 
 The pitch is that of one VDD and VSS pair. M8 and M9 take the widest strap
 that the kit allows and cover three quarters of their layer, because they
-carry the current across the block from the bumps. In run r09, with 1.6 um
-straps on a 10.8 um pitch and M7 on a 21.6 um pitch, the drop reached 4.37% on
-VSS, about 12 mV of it across M9 and M8 and about 8 mV along the M6 straps
-between an SRAM and the nearest M7 strap.
+carry the current across the block from the bumps.
+
+The specification's limit on static IR drop is 3% of the 0.7 V supply on each
+rail, 21 mV, inside the block. The drop in the chip's own grid comes on top
+of it. Sign-off takes the chip's bumps to lie over the block on a 50 um grid
+for each rail, each a 16 um pad that feeds the M9 straps under it, and counts
+3 mW for each SRAM macro.
+
+======== ============================================ ===========================
+run      grid                                         worst static drop
+======== ============================================ ===========================
+r09      M7 at 21.6 um, M8 and M9 1.6 um on 10.8 um   4.37% VSS, 3.48% VDD
+r11      as in the table above                        1.51% (10.6 mV)
+r13      as in the table above                        1.48% (10.35 mV)
+======== ============================================ ===========================
+
+In r09 about 12 mV of the drop lay across M9 and M8 and about 8 mV along the
+M6 straps between an SRAM and the nearest M7 strap. The wider upper straps
+and the halved M7 pitch address those two parts. r13 leaves 10.65 mV of the
+budget.
