@@ -127,6 +127,13 @@ def frame_specs():
         FrameSpec("resumed_tail", "beats %d to 255 of frame 0, as a source resumes it after a core reset" % RESUMED_BEAT,
                   random_info(101), es_n0_db=1.0, noise_seed=1101, first=RESUMED_BEAT,
                   checks=(check_early,)),
+
+        # Seeds picked by a search against a copy of the model with bit 0 of state 1 cleared in the end alpha that
+        # inner window 1 carries to window 2. That fault moves every output beat and the status of this frame.
+        FrameSpec("random_m1db", "random frame at Es/N0 -1.0 dB for the mutant tdec_inner_array.sv:89, bit 10 of "
+                  "window 1's carried end alpha stuck at 0",
+                  random_info(7414), es_n0_db=-1.0, noise_seed=8414,
+                  checks=(check_channel_errors, check_disagree)),
     ]
 
 

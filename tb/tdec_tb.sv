@@ -23,7 +23,8 @@ module tdec_tb;
   localparam int VECTOR_LOW_SNR = 8;
   localparam int VECTOR_WEAK = 9;
   localparam int VECTOR_RESUMED = 10;
-  localparam int VECTORS_NEEDED = 11;
+  localparam int VECTOR_CARRIED_ALPHA = 11;
+  localparam int VECTORS_NEEDED = 12;
 
   // Vector 10 holds the beats of vector 0 from this beat on
   localparam int RESUMED_BEAT = 100;
@@ -1097,9 +1098,9 @@ module tdec_tb;
 
   // Runs
   task automatic run_workload();
-    int sent [7];
-    int vectors [7] = '{VECTOR_RANDOM, VECTOR_RANDOM_ERRORS, VECTOR_ONE, VECTOR_ZERO, VECTOR_NOISELESS,
-                        VECTOR_NOISELESS_WEAK, VECTOR_WEAK};
+    int sent [8];
+    int vectors [8] = '{VECTOR_RANDOM, VECTOR_RANDOM_ERRORS, VECTOR_ONE, VECTOR_ZERO, VECTOR_NOISELESS,
+                        VECTOR_NOISELESS_WEAK, VECTOR_WEAK, VECTOR_CARRIED_ALPHA};
     longint interval;
     longint steady;
     longint start_to_output;
