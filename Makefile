@@ -331,15 +331,25 @@ own-clock-tree:
 own-clock-tree-fails:
 	$(call own_must_fail,$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_placed OWN_ODB=$(PLACED_ODB),$(OWN_LOGS)/clock_tree_placed.out,FAIL: clock_tree: no built tree)
 
-# Register fanout in the routed netlist
+# Register fanout in the routed netlist, with the largest fanouts and the
+# broadcasts recorded in build/own. Naming the run of the databases, for
+# example OWN_RUN=r14, renews the records in runs/ as well.
+OWN_RUN ?=
+OWN_ROUTED_SPEF = $(if $(findstring 6_final.odb,$(OWN_ROUTED_ODB)),$(CURDIR)/$(FLOW_RESULTS)/6_final.spef)
+own_records = $(CURDIR)/$(OWN_DIR)/$(1) $(if $(OWN_RUN),$(CURDIR)/runs/$(1))
+
+# The record's timing is that of the slow corner alone
+OWN_RECORD_ORFS = $(OWN_ORFS) CORNERS=slow OWN_SPEF=$(OWN_ROUTED_SPEF)
+
 .PHONY: own-fanout own-fanout-fails
 own-fanout:
-	$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/register_fanout.tcl RUN_LOG_NAME_STEM=register_fanout OWN_ODB=$(OWN_ROUTED_ODB)
+	$(OWN_RECORD_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/register_fanout.tcl RUN_LOG_NAME_STEM=register_fanout OWN_ODB=$(OWN_ROUTED_ODB) \
+		OWN_RUN=$(OWN_RUN) OWN_RECORDS="$(call own_records,fanout-record.rst)"
 
 own-fanout-fails:
 	@mkdir -p $(OWN_CASES)
 	OWN_CASE=fanout OWN_SOURCE=$(OWN_ROUTED_ODB) OWN_CASE_ODB=$(OWN_CASES)/fanout.odb openroad -no_init -no_splash -exit scripts/own/bad_case.tcl
-	$(call own_must_fail,$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/register_fanout.tcl RUN_LOG_NAME_STEM=register_fanout_case OWN_ODB=$(CURDIR)/$(OWN_CASES)/fanout.odb,$(OWN_LOGS)/register_fanout_case.out,FAIL: worst register fanout .* over 32)
+	$(call own_must_fail,$(OWN_RECORD_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/register_fanout.tcl RUN_LOG_NAME_STEM=register_fanout_case OWN_ODB=$(CURDIR)/$(OWN_CASES)/fanout.odb OWN_RUN= OWN_RECORDS=$(CURDIR)/$(OWN_CASES)/fanout-record.rst,$(OWN_LOGS)/register_fanout_case.out,FAIL: worst register fanout .* over 32)
 
 # SLVT share of the standard cells
 .PHONY: own-slvt own-slvt-fails
@@ -352,17 +362,26 @@ own-slvt-fails:
 	OWN_CASE=slvt OWN_SOURCE=$(OWN_LATEST) OWN_CASE_ODB=$(OWN_CASES)/slvt.odb openroad -no_init -no_splash -exit scripts/own/bad_case.tcl
 	$(call own_must_fail,OWN_ODB=$(OWN_CASES)/slvt.odb openroad -no_init -no_splash -exit scripts/own/slvt_share.tcl,$(OWN_LOGS)/slvt_share_case.log,FAIL: SLVT share .* is above 35%)
 
-# Record of cloned registers with the timing that called for them
+# Record of cloned registers with the placed timing that called for them.
+# The placed figures of every register are tabled first, in a session of
+# their own.
 OWN_SYNTH_ODB ?= $(FLOW_RESULTS)/1_synth.odb
+OWN_PLACED_TABLE := $(OWN_DIR)/placed_registers.tsv
+
+$(OWN_PLACED_TABLE): $(PLACED_ODB) scripts/own/register_table.tcl scripts/own/registers.tcl
+	$(OWN_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/own/register_table.tcl RUN_LOG_NAME_STEM=placed_registers OWN_ODB=$(CURDIR)/$(PLACED_ODB) OWN_SPEF= OWN_TABLE=$(CURDIR)/$@
+
+OWN_CLONES_ORFS = $(OWN_RECORD_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/clone_record.tcl OWN_SYNTH_ODB=$(CURDIR)/$(OWN_SYNTH_ODB) OWN_PLACED_TABLE=$(CURDIR)/$(OWN_PLACED_TABLE)
 
 .PHONY: own-clones own-clones-fails
-own-clones:
-	$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/clone_record.tcl RUN_LOG_NAME_STEM=clone_record OWN_ODB=$(OWN_LATEST) OWN_SYNTH_ODB=$(CURDIR)/$(OWN_SYNTH_ODB)
+own-clones: $(OWN_PLACED_TABLE)
+	$(OWN_CLONES_ORFS) RUN_LOG_NAME_STEM=clone_record OWN_ODB=$(OWN_LATEST) \
+		OWN_RUN=$(OWN_RUN) OWN_RECORDS="$(call own_records,clone-record.rst)"
 
-own-clones-fails:
+own-clones-fails: $(OWN_PLACED_TABLE)
 	@mkdir -p $(OWN_CASES)
 	OWN_CASE=clone OWN_SOURCE=$(OWN_LATEST) OWN_CASE_ODB=$(OWN_CASES)/clone.odb openroad -no_init -no_splash -exit scripts/own/bad_case.tcl
-	$(call own_must_fail,$(OWN_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/own/clone_record.tcl RUN_LOG_NAME_STEM=clone_record_case OWN_ODB=$(CURDIR)/$(OWN_CASES)/clone.odb OWN_SYNTH_ODB=$(CURDIR)/$(OWN_SYNTH_ODB),$(OWN_LOGS)/clone_record_case.out,Clone without cause)
+	$(call own_must_fail,$(OWN_CLONES_ORFS) RUN_LOG_NAME_STEM=clone_record_case OWN_ODB=$(CURDIR)/$(OWN_CASES)/clone.odb OWN_RUN= OWN_RECORDS=$(CURDIR)/$(OWN_CASES)/clone-record.rst,$(OWN_LOGS)/clone_record_case.out,Clone without cause)
 
 # Idle power against full load, from bench activity on the netlist
 OWN_POWER_DIR := $(CURDIR)/$(OWN_DIR)/power

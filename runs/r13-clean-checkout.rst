@@ -165,6 +165,33 @@ from input ports without a clock gate, so their clock pins, and the tree
 that reaches them, toggle while the decoder idles. On r11's netlist the same ECO gave
 14.9%. The slow-corner figure stays in ``signoff/pending``.
 
+Register fanout and broadcasts
+------------------------------
+
+The records "Register fanout, r13" and "Cloned registers, r13" were made
+from r13's databases after the run, with ``make own-fanout own-clones
+OWN_RUN=r13``. Placed figures use placement parasitics and ideal clocks, and
+routed figures the final SPEF and the built tree, both at the slow corner.
+
+=========================================== ============ ============
+figure                                      placed       routed
+=========================================== ============ ============
+worst register fanout                       18 loads     18 loads
+largest broadcast                           2,170 sinks  2,170 sinks
+worst setup slack through a broadcast       +96.2 ps     +10.4 ps
+cloned registers                            none         none
+=========================================== ============ ============
+
+No register output drives more than 18 loads, but placement's repair built
+large buffer trees behind the array controls. Every listed tree of more than
+100 sinks is the same in the routed database, and later buffers changed only
+a few small ones. The window select of each array (``input_half`` in ``u_control``)
+reaches 1,609 to 2,170 sinks through 36 to 53 buffers and inverters, and the
+sub-window count bit ``count[4]`` reaches 1,296 to 1,935. The block's worst
+setup path, +10.4 ps, runs through the middle array's window select, which
+had +156.7 ps at placement. Nothing at placement called for a clone, since
+no register drove more than 18 loads and no broadcast had negative slack.
+
 Data-pin slew, traced on r11
 ----------------------------
 

@@ -54,6 +54,11 @@ Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 frame time of every frame, on the RTL and on r13's final netlist, are in
 ``latency-record.rst``.
 
+The records "Register fanout" and "Cloned registers" are generated.
+``make own-fanout`` and ``make own-clones`` write them to ``build/own`` on
+every run, and with the run named (for example ``OWN_RUN=r14``) they renew
+the copies in ``runs/`` as well. The copies there now are from run r13.
+
 Runs r05b and r06 share their synthesis and placement. Run r07 is the
 placement of CI's clean-clone run below, with the loader's ready flop closing
 on ``core_open`` (63,364 cells at synthesis). Run r08 took the same RTL

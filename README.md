@@ -68,8 +68,8 @@ block, so the flow leaves them to `make eco`.
 | starting utilization | 53% | 52.92% | `make own-utilization` on r13's floorplan |
 | scan chains | 16, chain 15 on `axil_clk` only | 16 chains of up to 1,078 flops shift correctly | `make own-scan` on r13's final layout |
 | reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r13's synthesis |
-| register fanout | at most 32 loads in the routed netlist | 18 | `make own-fanout` on r13's final layout |
-| cloned registers | each recorded with its timing | none | `make own-clones` on r13's final layout |
+| register fanout | at most 32 loads in the routed netlist | 18 (largest broadcast 2,170 sinks through 53 buffers, worst setup slack through a broadcast +10.4 ps) | `make own-fanout` on r13's final layout, record "Register fanout, r13" |
+| cloned registers | each recorded with its timing | none (at placement the worst fanout was 18 and the worst slack through a broadcast +96.2 ps) | `make own-clones` on r13's placed and final layouts, record "Cloned registers, r13" |
 
 The specification's limits file carries the two-window bounds of 23,000 and
 23,200 cycles, and the outline fixed at RTL freeze as a goal on the die
@@ -98,6 +98,7 @@ use and fails if a tool is missing.
 | `make views-check`, `make views-check-fails` | the views read back as a macro in a small top level at each corner, and the check on a LEF and a Liberty view with a pin or an arc removed |
 | `make signoff` | the whole level: layout to GDS, views, the full `signoff` run and the own checks |
 | `make own`, `make own-fails` | the project's own checks, and each on its bad input |
+| `make own-fanout own-clones OWN_RUN=r14` | the fanout and clone checks, with their records renewed in `runs/` for run r14 |
 
 Make `build/` a link to a folder with space before you start, for example
 `ln -s /var/cache/tdec-build build`.
