@@ -1,98 +1,108 @@
 # Port register balance
 
 # Sign-off holds the clock arrival of every clk register on a port path
-# within 50 ps of their mean. The tree builder left the gated stream
-# registers and the scan chain ends about 100 ps ahead of the ungated
-# registers (run r09, 104 of 258 over). Each early register gets delay
-# cells on a branch of its own below its leaf buffer, so that it arrives
-# within a band below the latest one. Only gated or scan registers are
-# early here, so the added cells do not toggle while the decoder idles.
+# within 50 ps of the mean arrival of all clk registers, each arrival taken
+# as the middle of its early and late value. The tree builder leaves the
+# gated stream registers and the scan chain ends early (run r09, 104 of 258
+# over), and a few registers late. Early ones get delay cells on a branch of
+# their own below their leaf buffer, up to just below the mean. Late ones get
+# a buffer of their own from the net two buffers above their leaf. Run r13
+# balanced to the latest port register instead of the mean, and its delayed
+# registers arrived 58 ps after the mean once extracted.
 
-set ::port_band 50.0
 set port_stage_cell BUFx2_ASAP7_75t_L
+set port_lift_cell BUFx12_ASAP7_75t_L
+set port_lift_levels 2
 
-# Find the clk registers that a port path starts or ends at
-# scan_en is left out, since sign-off holds it constant in each mode.
-proc port_register_clock_pins {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk axil_clk scan_en}} {
-      lappend inputs $port
-    }
-  }
-  set cells {}
-  # Ports among the ends have no cell and are skipped
-  set ends [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                   [get_fanin -to [all_outputs] -startpoints_only -flat]]
-  foreach pin $ends {
-    if {![catch {get_cells -quiet -of_objects $pin} cell] && $cell ne ""} {
-      dict set cells [get_full_name $cell] 1
-    }
-  }
-  set clock_pins {}
-  foreach name [dict keys $cells] {
-    set cell [get_cells $name]
-    if {![string match DFF* [get_property $cell ref_name]] && ![string match SDF* [get_property $cell ref_name]]} {
-      continue
-    }
-    set clock_pin [get_pins $name/CLK]
-    set clock_names [lmap clock [get_property $clock_pin clocks] {get_property $clock full_name}]
-    if {$clock_names eq {clk}} {
-      lappend clock_pins $clock_pin
-    }
-  }
-  return $clock_pins
-}
-
-proc port_arrivals {clock_pins} {
-  set arrivals {}
-  foreach pin $clock_pins {
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-  }
-  return $arrivals
-}
-
-proc port_report {label arrivals} {
-  set values [dict values $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set over 0
-  foreach value $values {
-    if {abs($value - $mean) > $::port_band} {
-      incr over
-    }
-  }
-  puts [format "Port balance %s: %d registers, %.1f to %.1f ps, mean %.1f ps, %d more than %.0f ps from it" \
-    $label [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $over $::port_band]
-}
+source $::env(TDEC_FLOW)/port_registers.tcl
 
 set port_pins [port_register_clock_pins]
 if {[llength $port_pins] == 0} {
   utl::error FLW 940 "no port registers found on clk"
 }
+set port_block [ord::get_db_block]
 set port_stage_delay 20.0
 set port_stages 0
 set arrivals [port_arrivals $port_pins]
 port_report "before" $arrivals
 
-# Give each early group on a leaf net one delay chain
-for {set round 0} {$round < 3} {incr round} {
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set target [expr {$latest - 0.6 * $::port_band}]
-  set groups {}
-  dict for {name arrival} $arrivals {
-    set short [expr {$target - $arrival}]
-    if {$short < 0.5 * $port_stage_delay} {
-      continue
+# Give each group of late registers a buffer from the net two buffers above
+# its leaf, and keep it only where the group arrives earlier. All groups are
+# lifted at once and timed once, since a timing update takes most of a
+# minute.
+set lifts {}
+set mean [mean_clock_arrival clk slow]
+dict for {net_name members} [port_groups $arrivals -1e9 [expr {$mean + 0.3 * $::port_band}]] {
+  set first [lindex $members 0 0]
+  set leaf_net [[sta::sta_to_db_pin [get_pins $first]] getNet]
+  set upper_net $leaf_net
+  for {set level 0} {$level < $port_lift_levels} {incr level} {
+    set driver [$upper_net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
     }
-    set net_name [get_full_name [get_nets -of_objects [get_pins $name]]]
-    dict lappend groups $net_name [list $name $short]
+    set upper_net [[[$driver getInst] findITerm A] getNet]
   }
-  if {[dict size $groups] == 0} {
-    break
+  if {$level < $port_lift_levels} {
+    continue
   }
+  set iterms [lmap member $members {sta::sta_to_db_pin [get_pins [lindex $member 0]]}]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set index [llength $lifts]
+  set buffer [odb::dbInst_create $port_block [[ord::get_db] findMaster $port_lift_cell] port_lift_$index]
+  set net [odb::dbNet_create $port_block port_lift_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  lappend lifts [list $buffer $net $leaf_net $iterms $members $upper_net]
+}
+estimate_parasitics -placement
+set lifted_arrivals [port_arrivals $port_pins]
+set lifted 0
+set undone 0
+foreach lift $lifts {
+  lassign $lift buffer net leaf_net iterms members upper_net
+  set before [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+  set after [tcl::mathfunc::max {*}[lmap member $members {dict get $lifted_arrivals [lindex $member 0]}]]
+  if {$after < $before - 5.0} {
+    puts [format "Port balance: %d late registers of %s lifted to %s, latest %.1f -> %.1f ps" \
+      [llength $members] [$leaf_net getName] [$upper_net getName] $before $after]
+    incr lifted
+    continue
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  incr undone
+}
+if {$undone > 0} {
+  estimate_parasitics -placement
+}
+set arrivals [port_arrivals $port_pins]
+port_report "after $lifted lifts" $arrivals
+
+# Give each early group on a leaf net one delay chain, up to just below the mean
+for {set round 0} {$round < 3} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set target [expr {$mean - 0.1 * $::port_band}]
   set inserted 0
-  dict for {net_name members} $groups {
-    set shortest [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+  dict for {net_name members} [port_groups $arrivals [expr {$mean - 0.3 * $::port_band}] 1e9] {
+    set shortest [tcl::mathfunc::min {*}[lmap member $members {expr {$target - [lindex $member 1]}}]]
     set count [expr {int(floor($shortest / $port_stage_delay + 0.5))}]
     set first [lindex $members 0 0]
     set pins [lmap member $members {get_pins [lindex $member 0]}]

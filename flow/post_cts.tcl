@@ -46,7 +46,9 @@ set ::clock_tree_built 1
 source $::env(TDEC_SDC)
 estimate_parasitics -placement
 
-# Trim the tree builder's delay chains, then balance the port registers
+# Split long leaves, trim the tree builder's delay chains, then balance the
+# port registers
+source $::env(TDEC_FLOW)/clock_leaves.tcl
 source $::env(TDEC_FLOW)/clock_trim.tcl
 source $::env(TDEC_FLOW)/port_balance.tcl
 

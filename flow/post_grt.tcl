@@ -23,6 +23,17 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
 }
 source $::env(TDEC_FLOW)/hold_mend.tcl
 mend_hold Post-GRT grt
+
+# Give input-port hold paths room for extraction. In run r13, rst_n to
+# reset_delay[0] closed here on the global routes and missed by 6 ps at
+# sign-off.
+set hold_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk axil_clk scan_en}} {
+    lappend hold_inputs $port
+  }
+}
+mend_hold Post-GRT grt_input 25.0 $hold_inputs
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
@@ -37,4 +48,9 @@ report_worst_slack -min
 report_clock_skew -digits 1
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+source $::env(TDEC_FLOW)/port_registers.tcl
+set port_pins [port_register_clock_pins]
+foreach corner {slow fast} {
+  port_report "after global route" [port_arrivals $port_pins $corner] $corner
+}
 puts "Post-GRT: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violated"
