@@ -21,6 +21,8 @@ help:
 	@echo "  views           hand-off views of the routed block in build/views"
 	@echo "  views-check     the views read back as a macro in a small top level"
 	@echo "  signoff         finish, views, signoff and the own checks"
+	@echo "  clock-report    port-register spread and clock-pin slew at each corner after global route"
+	@echo "  drc-summary     router violations of one iteration by layer, rule, place and cell type"
 	@echo "  check-placed    flow checks on the placed design"
 	@echo "  check-floorplan floorplan and scan targets on the placed design"
 	@echo "  early           signoff --early on the placed design"
@@ -109,6 +111,31 @@ ci-flow: place
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# Port-register spread and register clock-pin slew at each corner, on the
+# global routes, or on a routed database with CLOCK_REPORT_SPEF
+CLOCK_REPORT_ODB ?= 5_1_grt.odb
+CLOCK_REPORT_SPEF ?=
+
+.PHONY: clock-report
+clock-report:
+	for corner in slow typical fast; do \
+		$(ORFS) run CORNERS=$$corner CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
+			RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+			| grep -e "^Port balance" -e "^Clock pins" -e "^  [-+][0-9.]* ps " || exit 1; \
+	done
+
+# Router violations by layer, rule, tile, macro distance and cell type, from
+# one iteration's report (the first by default) and the global-route database
+DRC_ITERATION ?= 0
+DRC_REPORT ?= $(FLOW_WORK)/reports/asap7/tdec/base/5_route_drc.rpt-$(DRC_ITERATION).rpt
+DRC_ODB ?= $(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb
+
+.PHONY: drc-summary
+drc-summary:
+	$(ORFS) run NUM_CORES=1 DRC_ODB=$(DRC_ODB) DRC_INSTANCES=$(CURDIR)/$(FLOW_WORK)/drc_instances.txt \
+		RUN_SCRIPT=$(CURDIR)/scripts/drc_instances.tcl RUN_LOG_NAME_STEM=drc_instances > /dev/null
+	python3 scripts/drc_summary.py $(DRC_REPORT) --instances $(FLOW_WORK)/drc_instances.txt
 
 # IR-drop feed points of the bump model, on the floorplan's M9 straps. The
 # result, signoff/tdec.power.toml, is committed.

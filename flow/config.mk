@@ -94,6 +94,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # taking up to 2.5 minutes.
 export DETAILED_ROUTE_END_ITERATION = 20
 
+export PRE_DETAIL_ROUTE_TCL = $(TDEC_FLOW)/pre_route.tcl
+
 # Routed ECO, threshold swaps only, ahead of the filler cells
 export PRE_FILLCELL_TCL = $(TDEC_FLOW)/eco.tcl
 
