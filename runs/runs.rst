@@ -44,13 +44,22 @@ r13   f2b7120  2       global route -4.3      -11.2        +11.7   0          no
 r13   f2b7120  2       route        +15.2     0.0          -14.0   0          0      not kept not kept
 r13   f2b7120  2       route, ECO   +10.4     0.0          -7.5    0          0      not kept not kept
 r13   f2b7120  2       sign-off     +10.4     0.0          -6.0    0          0      68,198   10,987
+r14   01b87e5  2       placement    +32.4     0.0          -11.1   not run    none   not kept not kept
+r14   01b87e5  2       clock tree   0.0       0.0          -46.2   not run    none   not kept not kept
+r14   01b87e5  2       global route -1.8      -3.2         +13.0   0          none   not kept not kept
+r15a  d0d52c7  2       placement    -323.6    -24,977.3    -10.8   not run    none   not kept not kept
+r15b  d0d52c7  2       placement    -398.5    -28,395.4    -10.9   not run    none   not kept not kept
+r15c  d0d52c7  2       placement    -641.0    -52,231.9    -10.9   not run    none   not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r03-mutants.rst``, ``r04-clock-tree.rst``,
 ``r05-clock-tree-and-reset.rst``, ``r06-first-route.rst``,
 ``r09-routed.rst``, ``r10-tree-and-grid.rst``, ``r11-root-gates.rst``,
-``r12-port-enables.rst``, ``r13-clean-checkout.rst``. The latency and
+``r12-port-enables.rst``, ``r13-clean-checkout.rst``,
+``r14-clock-and-layers.rst``, ``r15-placement-regions.rst`` (the r15 rows
+are placement trials on r14's floorplan with region scripts that are not
+kept). The latency and
 frame time of every frame, on the RTL and on r13's final netlist, are in
 ``latency-record.rst``.
 
