@@ -388,13 +388,42 @@ dict for {name inst} $capture {
 puts "ECO: [dict size $capture] capture flops of hold misses tried, $kept changed flavor"
 report_state "after capture flops"
 
+# Find the gcells that a box covers
+proc gcell_span {box origin pitch} {
+  lassign $origin x0 y0
+  lassign $pitch dx dy
+  return [list [expr {([$box xMin] - $x0) / $dx}] [expr {([$box yMin] - $y0) / $dy}] \
+    [expr {([$box xMax] - 1 - $x0) / $dx}] [expr {([$box yMax] - 1 - $y0) / $dy}]]
+}
+
+# Read a net's wire as its list of opcodes and values
+proc wire_code {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set code {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend code [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $code
+}
+
+# Give a net back the guides that were set aside
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper connected
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $connected
+  }
+}
+
 # Repair what is left of hold with buffers, and route only their nets
-# Only on request (make eco). The router lays every net again from the
-# guides, not only the buffers' nets: r11's ECO route redid the track
-# assignment of all 512,000 wires and had 2,742 violations at 30% of its
-# first iteration after 21 minutes. Every other cell is locked while the new
+# Only on request (make eco). Every other cell is locked while the new
 # buffers are legalized, and the wires of the buffers' nets are rebuilt.
 if {[sta::endpoint_violation_count min] > 0 && [design_is_routed] && [env_var_equals TDEC_ECO_HOLD_BUFFERS 1]} {
+  set eco_start [clock milliseconds]
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   set before {}
   foreach inst [$block getInsts] {
@@ -446,13 +475,138 @@ if {[sta::endpoint_violation_count min] > 0 && [design_is_routed] && [env_var_eq
   puts "ECO: [llength $added] hold buffers added, [dict size $rewired] nets to route again"
   global_route -end_incremental
 
-  # Route with the flow's options, and a short iteration limit, since the
-  # remaining violations sit at macro pins that the router does not clear
+  # Mark the gcells within one gcell of the new guides
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set origin [list [lindex $xs 0] [lindex $ys 0]]
+  set pitch [list [expr {[lindex $xs 1] - [lindex $xs 0]}] [expr {[lindex $ys 1] - [lindex $ys 0]}]]
+  set near {}
+  foreach name [dict keys $rewired] {
+    foreach guide [[$block findNet $name] getGuides] {
+      lassign [gcell_span [$guide getBox] $origin $pitch] i0 j0 i1 j1
+      for {set i [expr {$i0 - 1}]} {$i <= $i1 + 1} {incr i} {
+        for {set j [expr {$j0 - 1}]} {$j <= $j1 + 1} {incr j} {
+          dict set near $i,$j 1
+        }
+      }
+    }
+  }
+
+  # Set aside the guides of routed nets that stay away from them
+  # The router assigns tracks to every net that has guides, and its repair
+  # iterations may rip up any of them, while a net without guides keeps its
+  # wires. r11's ECO route assigned all 512,681 wires again and was at 30% of
+  # its first iteration after 21 minutes. Guides of nearby nets stay, so that
+  # the router can move them out of the way of the new wires.
+  set aside {}
+  set codes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rewired [$net getName]]} {
+      continue
+    }
+    set guides {}
+    set close 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] $box \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      lassign [gcell_span $box $origin $pitch] i0 j0 i1 j1
+      for {set i $i0} {!$close && $i <= $i1} {incr i} {
+        for {set j $j0} {$j <= $j1} {incr j} {
+          if {[dict exists $near $i,$j]} {
+            set close 1
+            break
+          }
+        }
+      }
+    }
+    if {$close} {
+      dict set codes [$net getName] [wire_code $net]
+    } elseif {[llength $guides] > 0} {
+      dict set aside [$net getName] $guides
+      $net clearGuides
+    }
+  }
+  set category [$block findMarkerCategory DRC]
+  set drc_before [expr {$category eq "NULL" ? "unknown" : [$category getMarkerCount]}]
+  puts "ECO: guides kept on [dict size $codes] nearby nets, set aside on [dict size $aside] nets"
+
+  # Route with the flow's options and a short iteration limit
+  # The limit must stay below 17, since from there on the router's schedule
+  # rips up every net of a worker, with guides or without.
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 8 -verbose 1 {*}$route_args
+  set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -droute_end_iter 8 -verbose 1 {*}$route_args]
+
+  # Route again without the nets that stop the router with DRT-1231
+  # DRT-1231 names a pin whose access points, found again in this session,
+  # all lie outside the router's window, while an old wire of an untouched
+  # net reaches the pin there. Those nets lose their wires and get their
+  # guides back. pin_access then starts the router afresh from the database,
+  # because a second detailed_route in the same session carried state over
+  # from the failed one and reported violations that the layout did not have.
+  set dropped {}
+  for {set attempt 1} {1} {incr attempt} {
+    set start [clock milliseconds]
+    if {$attempt == 1} {
+      set failed [catch {tee -variable route_log $route_command} message]
+    } else {
+      set failed [catch {pin_access {*}$route_args} message]
+      if {!$failed} {
+        set failed [catch {tee -variable route_log [linsert $route_command 1 -no_pin_access]} message]
+      }
+    }
+    puts [format "ECO: route attempt %d took %.1f minutes" $attempt [expr {([clock milliseconds] - $start) / 60000.0}]]
+    if {!$failed} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error "ECO: the hold buffer route failed on attempt $attempt: $message"
+    }
+    set fresh 0
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+      if {[string match PIN/* $pin]} {
+        set term [$block findBTerm [string range $pin 4 end]]
+      } else {
+        set term [$block findITerm $pin]
+      }
+      if {$term eq "NULL" || [$term getNet] eq "NULL" || [dict exists $dropped [[$term getNet] getName]]} {
+        continue
+      }
+      set net [$term getNet]
+      dict set dropped [$net getName] $pin
+      incr fresh
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $aside [$net getName]]} {
+        restore_guides $net [dict get $aside [$net getName]]
+        dict unset aside [$net getName]
+      }
+      puts "ECO: wires of [$net getName] dropped after DRT-1231 at $pin"
+    }
+    if {$fresh == 0} {
+      error "ECO: DRT-1231 again on nets whose wires were dropped: [dict values $dropped]"
+    }
+  }
+
+  # Put the guides back and report the route
+  dict for {name guides} $aside {
+    restore_guides [$block findNet $name] $guides
+  }
+  set moved 0
+  dict for {name code} $codes {
+    if {![dict exists $dropped $name] && [wire_code [$block findNet $name]] ne $code} {
+      incr moved
+    }
+  }
+  puts "ECO: [expr {[dict size $rewired] + [dict size $dropped]}] nets routed again, $moved nearby nets moved by the repair"
+  puts "ECO: [drt::detailed_route_num_drvs] router violations after the hold buffers, $drc_before before"
+  puts [format "ECO: hold buffers and their route took %.1f minutes" [expr {([clock milliseconds] - $eco_start) / 60000.0}]]
 
   # Time the repaired design on its new parasitics
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
