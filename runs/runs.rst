@@ -47,6 +47,7 @@ r13   f2b7120  2       sign-off     +10.4     0.0          -6.0    0          0 
 r14   01b87e5  2       placement    +32.4     0.0          -11.1   not run    none   not kept not kept
 r14   01b87e5  2       clock tree   0.0       0.0          -46.2   not run    none   not kept not kept
 r14   01b87e5  2       global route -1.8      -3.2         +13.0   0          none   not kept not kept
+r14   01b87e5  2       route, 1st   not run   not run      not run 0          19,735 not kept not kept
 r15a  d0d52c7  2       placement    -323.6    -24,977.3    -10.8   not run    none   not kept not kept
 r15b  d0d52c7  2       placement    -398.5    -28,395.4    -10.9   not run    none   not kept not kept
 r15c  d0d52c7  2       placement    -641.0    -52,231.9    -10.9   not run    none   not kept not kept
