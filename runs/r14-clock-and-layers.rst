@@ -120,30 +120,49 @@ the placed cells (``5_route_drc.rpt-0.rpt``, written because
         18434  93.4%  further
          1119   5.7%  2 to 6 um from a macro
 
-    Cell types under violations (count, share of violations, share of cells)
-         7150  36.2%   22.2%  SDFHx1
-         3017  15.3%    8.0%  OA211x2
-          764   3.9%    9.2%  NAND2x1
-          637   3.2%    0.5%  AO221x1
-          404   2.0%    1.1%  ICGx1
-          340   1.7%    0.4%  AO33x2
-          340   1.7%   13.4%  INVx1
+    Cell types under violations (count, share of violations, share of cell width, ratio)
+       7150  36.2%   52.8%   0.69  SDFHx1
+       3017  15.3%    6.1%   2.51  OA211x2
+        764   3.9%    5.2%   0.74  NAND2x1
+        637   3.2%    0.4%   7.47  AO221x1
+        340   1.7%    0.4%   4.55  AO33x2
+        340   1.7%    3.8%   0.45  INVx1
+
+    Cell types over twice their share of cell width (at least 20 violations)
+        637   7.47  AO221x1
+        124   6.34  OA33x2
+         30   4.61  AO221x2
+        340   4.55  AO33x2
+         99   3.10  AO32x1
+         35   2.98  AO222x2
+       3017   2.51  OA211x2
 
 The violations are spread over the core: 237 tiles of 10 um hold some, the
-worst 198, and they are not at macro edges. They cluster on cells with many
-M1 pins. The scan flop SDFHx1 lies under 36% of them against 22% of the
-cells, OA211x2 under 15% against 8%, and AO221x1, AO33x2 and OA33x2 four to
-six times their share, while the single-input cells lie under far fewer
-than their share. A clock net takes part in 19% of all violations and in
-31% of those on scan flops, although clock nets are 6% of the nets. Most
-of these nets are leaves by their names, which reach the flops' clock pins
-through the rows of flops and carry no non-default rule; the tree builder put its double
-spacing only on 1,647 upper-level nets (M2 spacing 36 nm against 18).
+worst 198, and they are not at macro edges. Since a violation falls on a
+cell in proportion to its width, each cell type's share of violations is
+set against its share of the placed cells' width. The scan flops, half of
+that width, lie under fewer than their share. The AND-OR and OR-AND cells
+with five or six inputs in 8 to 12 sites lie under 2.5 to 7.5 times their
+share (OA211x2, AO221x1, AO33x2, OA33x2, AO32x1, AO222x2), while inverters
+and buffers lie under a third to a half of theirs. A clock net takes part
+in 19% of the violations, although clock nets are 6% of the nets. Most of
+these nets are leaves by their names, which carry no non-default rule; the
+tree builder put its double spacing only on 1,647 upper-level nets (M2
+spacing 36 nm against 18).
 
-The cause is therefore pin access on the multi-pin cells, where neighbours
-abut with no gap, with the clock leaf as one more net into each flop. The
-fix for the next run is padding of one site beside the scan flops and the
-multi-pin AND-OR cells during legalization (``set_placement_padding
--masters``), judged at global route and by the first iteration's count. It
-costs some of the free area (the rows are about 62% full where the arrays
-lie) and placement timing, which that run must show.
+The cause is pin access on the crowded multi-input cells, where neighbours
+abut with no gap. ``flow/padding.tcl`` now keeps one site free on each side
+of the seven cell types above, 6,754 cells, at every legalization
+(detailed placement, the tree, the global-route repairs and the ECO). On
+r14's resized placement the padded legalization moved cells 13,486 um in
+total (13,190 um without) and ended at an HPWL of 256,672 um (256,104 um),
+with no padding violation. Its effect on the router is for the next run to
+show, by the first iteration's count and time.
+
+Not reached
+-----------
+
+The session ended with the router in its second iteration, so r14 has no
+routed database, no extracted timing, no port spread or clock-pin slew on
+extracted wires, and no sign-off run. The first iteration's time was
+measured on a loaded machine (see above).

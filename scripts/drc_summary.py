@@ -128,10 +128,22 @@ def main():
                     if x0 <= record["x"] < x1:
                         under[master.split("_ASAP7")[0]] += 1
                         break
-    population = collections.Counter(master.split("_ASAP7")[0] for _, master, _ in cells)
-    print("\nCell types under violations (count, share of violations, share of cells)")
+    # A violation falls on a cell in proportion to its width, so each type's
+    # share of violations is set against its share of the cell width
+    width = collections.Counter()
+    for _, master, (x0, _, x1, _) in cells:
+        width[master.split("_ASAP7")[0]] += x1 - x0
+    total_width = sum(width.values())
+    print("\nCell types under violations (count, share of violations, share of cell width, ratio)")
     for master, count in under.most_common(15):
-        print(f"  {count:7d} {100.0 * count / total:5.1f}%  {100.0 * population[master] / len(cells):5.1f}%  {master}")
+        share = count / total
+        length = width[master] / total_width
+        print(f"  {count:7d} {100.0 * share:5.1f}%  {100.0 * length:5.1f}%  {share / length:5.2f}  {master}")
+    print("\nCell types over twice their share of cell width (at least 20 violations)")
+    for master, count in sorted(under.items(), key=lambda item: -item[1] / width[item[0]]):
+        ratio = (count / total) / (width[master] / total_width)
+        if count >= 20 and ratio >= 2.0:
+            print(f"  {count:7d}  {ratio:5.2f}  {master}")
 
 
 if __name__ == "__main__":
