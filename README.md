@@ -48,6 +48,16 @@ cause, and each figure names the run that gave it (records in `runs/`).
 Hold buffers on the routed layout cost a new detailed route of the whole
 block, so the flow leaves them to `make eco`.
 
+Run r14 (commit 01b87e5) splits long clock leaves, balances the port
+registers to the mean of all clk registers and moves global routing off M2
+and M3. On its global routes every port register lies within 50 ps of the
+mean at every corner (-17.7 to +39.4 ps) and the worst register clock-pin
+slew at the typical corner is 40.6 ps. It has not been routed to the end,
+so these misses stay open until a routed run shows them closed. Its first
+router iteration left 19,735 violations, clustered on the multi-input
+AND-OR cells, which the flow now pads by a site (commit d8eb422, not yet
+routed).
+
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, routed | setup and hold not negative | setup +10.4 ps, hold -7.5 ps on 1 endpoint (fast corner) | r13, flow's extraction after the routed ECO |
@@ -99,6 +109,8 @@ use and fails if a tool is missing.
 | `make signoff` | the whole level: layout to GDS, views, the full `signoff` run and the own checks |
 | `make own`, `make own-fails` | the project's own checks, and each on its bad input |
 | `make own-fanout own-clones OWN_RUN=r14` | the fanout and clone checks, with their records renewed in `runs/` for run r14 |
+| `make clock-report` | port-register spread and register clock-pin slew at each corner on the global routes (`CLOCK_REPORT_SPEF` for extracted wires) |
+| `make drc-summary` | the router's violations of one iteration (`DRC_ITERATION`, first by default) by layer, rule, tile, macro distance and cell type |
 
 Make `build/` a link to a folder with space before you start, for example
 `ln -s /var/cache/tdec-build build`.
