@@ -144,8 +144,15 @@ start to first output          21,495 cycles    21,495 cycles
 
 The run times are single samples on a shared machine. The simulated cycles
 before the change come from r13's bench log, which ran the same bench and
-vectors. The mutant draw of ``signoff run --only mutants`` was not run again,
-and neither were the gate-level runs nor the idle power check. The gate-level
+vectors. The gate-level runs and the idle power check were not run again.
+
+The mutant draw ran again in ``make ci`` on a clean clone of commit d8eb422
+(``signoff run --only lock,design,bench,coverage,mutants``, 454 s at 8
+threads while a detailed route used 14 more). The bench caught 27 of 30 and 19 of 20. The survivors are the
+middle start-alpha mutant (``tdec_middle_array.sv:90``), the gather and
+clock-gate mutants (``tdec_row_gather.sv:27``, ``tdec_clock_gate.sv:19``)
+and the control mutant ``tdec_seq.sv:172``, all with their readings above.
+The inner start-alpha mutant is caught. The gate-level
 runs replay ``test=workload``, so each gate-level start of that run will take
 about 20 s longer (r13's took 138 to 145 s for seven frames). The idle power
 check compares against the workload's activity, which now includes frame 11.
