@@ -123,3 +123,14 @@ passed; design, bench, coverage and mutants passed (lock not applicable in
 the clone); placement with its checks, the flipped-macro case and
 ``signoff --early`` (SIGNOFF PARTIAL). The placement repeated run r11's
 exactly: 61,437 cells, setup +13.0 ps at the slow corner.
+
+``.ci/run`` on a clean clone of commit d0d52c7 with an empty home folder
+passed in 36 minutes at 8 threads, while run r14's placement and clock tree
+used 14 more. ``.ci/run`` on a clean clone of commit d8eb422 passed in 42
+minutes at 8 threads, while r14's detailed route used 14 more: model tests
+13 passed, 0 failed; ``signoff`` lock, design, bench, coverage and mutants
+passed (mutants 27 of 30 and 19 of 20, 454 s); the flow through placement
+with the new cell padding, its checks, the flipped-macro case (rejected)
+and ``signoff --early`` (SIGNOFF PARTIAL, lock, placement, exceptions,
+constrained and sdc passed). Neither time is the CI's time alone on the
+machine.
