@@ -67,7 +67,7 @@ routed).
 | global route | no overflow | 0 overflow | r11, r12, r13 |
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
 | latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
-| cells | about 48,000 placed | 63,939 at synthesis, 68,198 placed in the final layout with taps and buffers | r13, `signoff` |
+| cells | about 48,000 placed | 63,939 at synthesis, 68,198 placed in the final layout with the tree and repair buffers, and 4,247 taps besides | r13, `signoff` |
 | outline | about 1.6:1, 53% starting utilization | 210.114 x 131.490 um core, 212.274 x 133.650 um die, 52.9% at the floorplan, fixed at RTL freeze | r12 |
 | SLVT share | at most 35% of cells | 2.3% of 68,198 cells | `make own-slvt` on r13's final layout |
 | bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r13 |
