@@ -344,13 +344,21 @@ because acceptance depends on ``m_axis_tready`` at the port.
 With no frame in the decoder the root, the sequencer, the loader's input
 stage, the address generators, the permutation networks and the register block
 are clocked. The SRAM clock pins hang on the ungated tree. Synthesis infers
-785 register-level gates (ICGx1, test enable on ``scan_en``, r12) from the
-enables of the metric stores and buffers. An enable that comes from an input
-port through logic alone gets no gate, and its flops keep a feedback
-multiplexer instead. Such a gate's clock pin would time the port path a whole
-subtree, about 90 ps, ahead of the port's other registers, which must arrive
-within 50 ps of their mean. This covers 182 flops (r12), among them the
-loader's capture registers and the output register of the decoded stream.
+register-level gates (ICGx1, test enable on ``scan_en``, 785 in r12) from the
+enables of the metric stores and buffers.
+
+An enable that comes from an input port through logic alone also gets a gate,
+but the tree builder never sees it. At the top of a subtree of its own, such a
+gate would be clocked about 90 ps ahead of its flops and would leave the port
+path little time to its enable. The clock tree stage therefore takes these port
+gates out before the tree is built, so that their flops get ordinary leaves,
+and then puts one gate (ICGx4) on each leaf that the flops reached, in place of
+the leaf buffer. The gated flops arrive with their neighbours, and each gate's
+clock pin one buffer delay ahead of them. The loader's capture registers, the
+registers that hold the framing of a stored frame, the register block's read
+data and the output register of the decoded stream are gated this way. Flops
+whose reset overrides their enable get no gate and keep a feedback
+multiplexer.
 
 Floorplan
 ---------

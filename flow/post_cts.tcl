@@ -46,11 +46,41 @@ set ::clock_tree_built 1
 source $::env(TDEC_SDC)
 estimate_parasitics -placement
 
-# Split long leaves, trim the tree builder's delay chains, then balance the
-# port registers
+# Split long leaves, put the port gates on their leaves, trim the tree
+# builder's delay chains, then balance the port registers
 source $::env(TDEC_FLOW)/clock_leaves.tcl
+source $::env(TDEC_FLOW)/port_gates.tcl
 source $::env(TDEC_FLOW)/clock_trim.tcl
 source $::env(TDEC_FLOW)/port_balance.tcl
+
+# Remove clock buffers left without loads
+# A leaf whose registers all moved to another branch keeps its buffer
+# toggling for nothing (the tree database of run r14 had 15 such buffers,
+# 26 uW of the idle power at the slow corner).
+set unloaded 0
+while 1 {
+  set idle_buffers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+      lappend idle_buffers [list [$driver getInst] $net]
+    }
+  }
+  if {[llength $idle_buffers] == 0} {
+    break
+  }
+  foreach item $idle_buffers {
+    lassign $item inst net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unloaded
+  }
+}
+estimate_parasitics -placement
+puts "Post-CTS: $unloaded clock buffers without loads removed"
 
 # Delay the axil_clk root until its registers' mean arrival matches that of
 # clk at the slow corner. The chip balances the two clocks at the block pins,
@@ -80,6 +110,11 @@ for {set round 0} {$round < 4} {incr round} {
 puts [format "Post-CTS: axil_clk %.1f ps behind clk at the fast corner" [expr {[mean_clock_arrival axil_clk fast] - [mean_clock_arrival clk fast]}]]
 
 detailed_placement
+
+# Read the constraints again before the repair. The port gates, chain trim,
+# port balance and axil_clk delay above moved the mean clock arrival that
+# the port budgets count from, and sign-off reads them on the final tree.
+source $::env(TDEC_SDC)
 estimate_parasitics -placement
 
 # Free the delay cells for hold repair

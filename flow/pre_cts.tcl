@@ -46,6 +46,37 @@ foreach inst [$block getInsts] {
 }
 puts "Pre-CTS: [dict size $::sram_clock_nets] SRAM clock pins disconnected"
 
+# Take the port gates off the clock
+# Their flops go onto the gate's own clock net, so the tree builder clusters
+# them with their neighbours, and port_gates.tcl puts a gate on each leaf that
+# they reach. Left in place, a gate would be clocked a whole subtree ahead
+# of the port registers.
+set ::port_gate_flops {}
+foreach inst [$block getInsts] {
+  if {![string match *port_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set flops {}
+  foreach sink [$gated_net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    lappend flops [[$sink getInst] getName]
+    $sink disconnect
+    $sink connect $clock_net
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 934 "port gate [$inst getName] clocks no flop"
+  }
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm GCLK] disconnect
+  odb::dbNet_destroy $gated_net
+  dict set ::port_gate_flops [$inst getName] $flops
+}
+puts "Pre-CTS: [dict size $::port_gate_flops] port gates taken off the clock, [llength [concat {*}[dict values $::port_gate_flops]]] flops on their clock nets"
+
 # Move the enable logic and the reset flop of each root clock gate beside it.
 # The gates capture ENA at the clock root, so these paths must stay short.
 # Moved before the tree, the reset flop gets a leaf near the root. Moved

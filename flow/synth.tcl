@@ -19,19 +19,24 @@ opt -purge
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
 
-# Keep port-driven enables off the clock gates
-# A register-level gate whose enable comes from an input port clocks that
-# port path a whole subtree ahead of the port's other registers, and the
-# port registers must arrive within 50 ps of their mean. These flops keep
-# a feedback multiplexer instead.
+# Find the flops with port-driven enables
 select -set port_enabled i:s_axis_* i:m_axis_tready %u i:s_axil_* %u %coe* {%co1:+[E]} {t:$_*FF*E_*} %i
 tee -o $::env(REPORTS_DIR)/synth_port_enabled.txt select -count @port_enabled
-dffunmap -ce-only @port_enabled
 
 # Infer clock gates
 # The test enable is tied low here and moved onto scan_en by the scan swap
 # after floorplan, together with the scan flops' SE pins.
 clockgate -pos $::env(TDEC_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE
+
+# Name the gates of port-driven enables
+# Their enable path starts at an input port, so such a gate must not be
+# clocked a subtree ahead of the port registers. The tree builder never sees
+# these gates: pre_cts.tcl takes them out and port_gates.tcl puts one on each
+# register leaf that their flops end up on. Flops whose reset overrides the
+# enable get no gate from clockgate and keep a feedback multiplexer.
+select -set port_gates @port_enabled {%ci1:+[C]} {%ci1:+[GCLK]} t:$::env(TDEC_CLOCK_GATE) %i
+renames -enumerate -pattern port_gate_% @port_gates
+tee -o $::env(REPORTS_DIR)/synth_port_gates.txt select -list n:port_gate_*
 
 # Map flops
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
