@@ -162,7 +162,8 @@ show, by the first iteration's count and time.
 Not reached
 -----------
 
-The session ended with the router in its second iteration, so r14 has no
-routed database, no extracted timing, no port spread or clock-pin slew on
-extracted wires, and no sign-off run. The first iteration's time was
-measured on a loaded machine (see above).
+The route was stopped in its second iteration, at 40% with 14,230
+violations after about 55 minutes, to free the machine before the session
+ended. r14 therefore has no routed database, no extracted timing, no port
+spread or clock-pin slew on extracted wires, and no sign-off run. The first
+iteration's time was measured on a loaded machine (see above).

@@ -60,7 +60,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r12-port-enables.rst``, ``r13-clean-checkout.rst``,
 ``r14-clock-and-layers.rst``, ``r15-placement-regions.rst`` (the r15 rows
 are placement trials on r14's floorplan with region scripts that are not
-kept). The latency and
+kept), ``r16-port-gates.rst`` (a trial to the clock tree, power only). The latency and
 frame time of every frame, on the RTL and on r13's final netlist, are in
 ``latency-record.rst``.
 
