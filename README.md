@@ -56,7 +56,10 @@ slew at the typical corner is 40.6 ps. It has not been routed to the end,
 so these misses stay open until a routed run shows them closed. Its first
 router iteration left 19,735 violations, clustered on the multi-input
 AND-OR cells, which the flow now pads by a site (commit d8eb422, not yet
-routed).
+routed). Commit b67dda8 gates the 148 port-enabled flops that can take a
+gate at their clock leaves. On a trial to the clock tree (r16) idle power
+at the slow corner fell from 19.7% to 15.8% of full load, still over the
+limit, and the change is not yet routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
