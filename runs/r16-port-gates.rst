@@ -99,6 +99,16 @@ SRAM clock buffers BUFx12 to BUFx4               flow     15.8% to 15.3%        
 clock buffers in RVT                             flow     15.8% to 14.2% on the trial             tree rebuilt, insertion +140 ps unbalanced
 ================================================ ======== ======================================= ==========================================
 
+Commit b67dda8, with the padding, was then built from synthesis at 6
+threads; the session ended during the tree's repair. Its tree stage took 4
+port gates with 148 flops off the clock, split 9 long leaves, lifted 17 late
+groups, added 9 delay cells and removed 2 unloaded clock buffers::
+
+    Pre-CTS: 4 port gates taken off the clock, 148 flops on their clock nets
+    Port balance before, slow corner: 257 registers, -35.4 to +59.9 ps from the mean of all registers (521.7 ps), 19 more than 50 ps from it
+    Port balance round 1, 0 cells, slow corner: 257 registers, -14.9 to +36.6 ps from the mean of all registers (521.9 ps), 0 more than 50 ps from it
+    Post-CTS: 2 clock buffers without loads removed
+
 Not run
 -------
 

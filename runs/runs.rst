@@ -134,3 +134,11 @@ with the new cell padding, its checks, the flipped-macro case (rejected)
 and ``signoff --early`` (SIGNOFF PARTIAL, lock, placement, exceptions,
 constrained and sdc passed). Neither time is the CI's time alone on the
 machine.
+
+``.ci/run`` on a clean clone of commit b67dda8 (port gates) passed in 34
+minutes at 8 threads, while a build of the same commit to the clock tree
+used 6 more: model tests 13 passed, 0 failed; ``signoff`` lock, design,
+bench, coverage and mutants passed (27 of 30 and 19 of 20, 320 s); the flow
+through placement, its checks, the flipped-macro case (rejected) and
+``signoff --early`` (SIGNOFF PARTIAL, lock, placement, exceptions,
+constrained and sdc passed).
