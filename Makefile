@@ -53,7 +53,9 @@ FLOW_FILL := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
 	FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
 	DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs one step at a time, also under a parallel make, because its
+# Yosys rule names two targets and a parallel make would run it twice.
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) \
@@ -102,11 +104,11 @@ check-floorplan-fails:
 
 .PHONY: early
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_ODB)
 
 .PHONY: ci-flow
 ci-flow: place
-	$(MAKE) --no-print-directory check-placed check-floorplan check-floorplan-fails early
+	$(MAKE) --no-print-directory ci-checks
 
 .PHONY: clean-flow
 clean-flow:
@@ -251,11 +253,43 @@ function:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: ci
+# The function checks need nothing from the flow, so they run beside it on
+# half the cores. The checks on the placed design then share all of them.
+CI_FUNCTION_CORES := $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
+CI_FLOW_CORES := $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - $(CI_FUNCTION_CORES) : 1 )))
+CI_EARLY_CORES := $(shell echo $$(( $(NUM_CORES) > 2 ? $(NUM_CORES) - 2 : 1 )))
+
+.PHONY: ci ci-function ci-place ci-checks ci-check-placed ci-check-floorplan ci-early
+
+# Hold back each function command's output until it ends, so that its
+# verdicts print as one block between the flow's lines
 ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-place
+	$(MAKE) --no-print-directory ci-checks
+
+ci-function:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory function NUM_CORES=$(CI_FUNCTION_CORES)
+
+# Stream the flow's output. Make does not take $(ORFS) for a recursive call,
+# so under output sync it would hold back the whole flow until placement ends.
+ci-place:
+	$(MAKE) --no-print-directory --output-sync=none place NUM_CORES=$(CI_FLOW_CORES)
+
+# Print each group's output whole when it ends, so that the flipped macro's
+# expected FAIL lines do not land inside another check's report
+ci-checks:
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-check-placed ci-check-floorplan ci-early
+
+ci-check-placed:
+	$(MAKE) --no-print-directory check-placed NUM_CORES=1
+
+ci-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan NUM_CORES=1
+	$(MAKE) --no-print-directory check-floorplan-fails NUM_CORES=1
+
+ci-early:
+	$(MAKE) --no-print-directory early NUM_CORES=$(CI_EARLY_CORES)
 
 # ---------------------------------------------------------------------------
 # Own checks
