@@ -142,3 +142,17 @@ bench, coverage and mutants passed (27 of 30 and 19 of 20, 320 s); the flow
 through placement, its checks, the flipped-macro case (rejected) and
 ``signoff --early`` (SIGNOFF PARTIAL, lock, placement, exceptions,
 constrained and sdc passed).
+
+From commit d39ee95 ``make ci`` runs the model tests and the function checks
+on half the cores beside synthesis and placement on the other half, then
+the floorplan check with its flipped-macro case, ``check-placed`` and
+``signoff --early`` side by side. ``.ci/run`` on a clean clone of that
+Makefile passed in 18.6 minutes at 8 threads while run r17's placement and tree
+used up to 14 more (mean load 6.9 on 15 cores), and in 22.8 minutes at a mean
+load of 17.3. The function checks ended after about 9 minutes (mutants
+501 s and 512 s), placement after 16 and 19. Every check printed the same
+verdict as the serial run on commit b67dda8, and the ten stage databases
+from synthesis to detailed placement had the same checksums as that run's.
+A broken model test and a flipped macro each made the whole target fail.
+In these clones ``signoff`` reported lock as not applicable, since the
+locked files were not beside them.
