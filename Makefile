@@ -71,7 +71,7 @@ synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
 # Run the routed ECO (flow/eco.tcl) again on the detailed route, with hold
-# buffers and a new detailed route of the whole block, then finish
+# buffers whose nets alone are routed again, then finish
 .PHONY: eco
 eco:
 	$(ORFS) TDEC_ECO_HOLD_BUFFERS=1 do-5_3_fillcell do-5_route do-5_route.sdc

@@ -51,6 +51,10 @@ r14   01b87e5  2       route, 1st   not run   not run      not run 0          19
 r15a  d0d52c7  2       placement    -323.6    -24,977.3    -10.8   not run    none   not kept not kept
 r15b  d0d52c7  2       placement    -398.5    -28,395.4    -10.9   not run    none   not kept not kept
 r15c  d0d52c7  2       placement    -641.0    -52,231.9    -10.9   not run    none   not kept not kept
+r17   4f0a490  2       placement    +1.0      0.0          -10.9   not run    none   not kept not kept
+r17   4f0a490  2       clock tree   0.0       0.0          -65.9   not run    none   not kept not kept
+r17   4f0a490  2       global route +3.2      0.0          +2.1    0          none   not kept not kept
+r17   4f0a490  2       route, 1st   not run   not run      not run 0          18,915 not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
