@@ -42,7 +42,12 @@ SIGNOFF_CONFIG ?= signoff/tdec.toml
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, and banning it leaves Yosys with DFFHQN flops.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# The AND-OR cells of five and more inputs are left out, because the router
+# cannot reach their pins without M2 end-of-line violations. In runs r14 and
+# r17 they lay under 2.3 to 6.4 times their share of the first iteration's
+# violations, with or without a free site beside them.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+	AO221x* AO222x* AO32x* AO33x* OA33x* OA211x* OA22x*
 
 # Decaps in RVT only, since the platform's SLVT decaps leak in the idle
 # state. Fillers hold no transistors and come in every flavor, because the

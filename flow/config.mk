@@ -62,7 +62,6 @@ export POST_PDN_TCL = $(TDEC_FLOW)/pdn_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export PRE_DETAIL_PLACE_TCL = $(TDEC_FLOW)/padding.tcl
 export PRE_IO_PLACEMENT_TCL = $(TDEC_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TDEC_FLOW)/scan_stitch.tcl
 

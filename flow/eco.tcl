@@ -451,7 +451,6 @@ if {[sta::endpoint_violation_count min] > 0 && [design_is_routed] && [env_var_eq
       lappend added $inst
     }
   }
-  source $::env(TDEC_FLOW)/padding.tcl
   detailed_placement
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq "PLACED"} {

@@ -1,8 +1,5 @@
 # Global routing layers and capacity
 
-# Keep the padding of the AND-OR cells for the repairs' legalization
-source $::env(TDEC_FLOW)/padding.tcl
-
 # Keep signal routing off M2 and M3 where it can go higher. In run r13 the
 # global routes used 44% of M2 and 30% of M3 but 5% of M5, 8% of M6 and
 # almost none of M7, and the first detailed-route iteration left 23,480

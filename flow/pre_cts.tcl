@@ -11,9 +11,6 @@ foreach blockage [$block getBlockages] {
 }
 puts "Pre-CTS: $freed pin-edge blockages removed"
 
-# Keep the padding of the AND-OR cells for the tree's legalization
-source $::env(TDEC_FLOW)/padding.tcl
-
 # Estimate clock wires on M5, which the tree uses, not the platform's average
 set_wire_rc -clock -layer M5
 
