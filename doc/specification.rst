@@ -239,7 +239,7 @@ readies low until the core logic is out of reset. A flop-driven reset also
 gives the reset tree a whole cycle, where the port budget of ``rst_n`` left
 half of one.
 
-Each of the seven unit clock gates registers the reset from the second of
+Each of the eight unit clock gates registers the reset from the second of
 those flops, so it opens for exactly the edges at which the core logic is
 reset, and every flop behind it sees at least one reset edge (every reset
 lasts two cycles or more). The register is needed because the gates sit at
@@ -325,13 +325,13 @@ chains of 1,077 and one of 1,078, and chain 15 has 37 flops.
 Clock gating
 ------------
 
-The three array clock gates and the loader, reorder, prefetch and counter
-gates sit next to the clock root. The floorplan swaps them to ICGx4 (LVT),
-because each drives its whole branch and the loader's gate reached 327 ps of
-slew as ICGx1 (r09). Every enable of these gates comes from flops, because an
-enable from a port would leave no time for the port's input budget at the
-root. The loader's gate is open while ``s_axis_tready`` is high, and its
-capture registers take only accepted beats.
+The three array clock gates and the loader, reorder, prefetch, counter and
+sequencer gates sit next to the clock root. The floorplan swaps them to ICGx4
+(LVT), because each drives its whole branch and the loader's gate reached
+327 ps of slew as ICGx1 (r09). Every enable of these gates comes from flops,
+because an enable from a port would leave no time for the port's input budget
+at the root. The loader's gate is open while ``s_axis_tready`` is high, and
+its capture registers take only accepted beats.
 
 The prefetch's gate opens with the sequencer's start pulse and stays open
 until the prefetch has converted its last LLRs. The prefetch starts six cycles
@@ -341,11 +341,23 @@ for either edge of a clear request, so that the clear's follower tracks the
 request both ways. It opens on the offered beat rather than the accepted one,
 because acceptance depends on ``m_axis_tready`` at the port.
 
-With no frame in the decoder the root, the sequencer, the loader's input
-stage, the address generators, the permutation networks and the register block
-are clocked. The SRAM clock pins hang on the ungated tree. Synthesis infers
-register-level gates (ICGx1, test enable on ``scan_en``, 785 in r12) from the
-enables of the metric stores and buffers.
+The sequencer's gate is open while either channel buffer is full or the
+sequencer's enable flag is set. The flag is registered. It is set after any
+cycle in which a frame was ready or the sequencer was not settled, that is,
+not in IDLE with its half flag, its valid, half and start pipelines and the
+three array clock enables all low. In the settled state with no frame ready,
+every register of the sequencer either holds its value or loads a zero that
+it already holds, so the closed gate never hides an edge that would change a
+register. The full flags open the gate for the edge that takes a frame, for
+which the registered flag comes one cycle late. The gate closes once the
+decoded frame's buffer is released, and stays closed while the next frame is
+loaded.
+
+With no frame in the decoder the root, the loader's input stage, the address
+generators, the permutation networks and the register block are clocked. The
+SRAM clock pins hang on the ungated tree. Synthesis infers register-level
+gates (ICGx1, test enable on ``scan_en``, 785 in r12) from the enables of the
+metric stores and buffers.
 
 An enable that comes from an input port through logic alone also gets a gate,
 but the tree builder never sees it. At the top of a subtree of its own, such a

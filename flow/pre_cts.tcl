@@ -83,7 +83,7 @@ puts "Pre-CTS: [dict size $::port_gate_flops] port gates taken off the clock, [l
 # after it, it kept a far leaf, launched 820 ps after the clock root and
 # missed ENA by 200 ps.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder u_cg_prefetch u_cg_counters} {
+foreach gate {u_cg_inner u_cg_middle u_cg_outer u_cg_loader u_cg_reorder u_cg_prefetch u_cg_counters u_cg_seq} {
   set icg [$block findInst $gate/u_icg]
   if {$icg eq "NULL"} {
     utl::error FLW 933 "no clock gate $gate/u_icg"

@@ -71,6 +71,7 @@ module tdec #(
   logic reorder_clk;
   logic prefetch_clk;
   logic counters_clk;
+  logic seq_clk;
 
   // Loader
   logic [1:0]      chan_write_enable;
@@ -86,6 +87,7 @@ module tdec #(
   logic            stored_error;
 
   // Sequencer
+  logic            seq_clock_enable;
   logic            frame_buffer;
   logic [8:0]      frame_beats;
   logic            frame_early;
@@ -286,6 +288,16 @@ module tdec #(
     .gated_clk   (counters_clk)
   );
 
+  // Open the sequencer's gate while a buffer is full or the sequencer has
+  // not settled. A full buffer opens it for the edge that takes a frame.
+  tdec_clock_gate u_cg_seq (
+    .clk         (clk),
+    .rst_n       (reset_delay[1]),
+    .enable      (seq_clock_enable || full[0] || full[1]),
+    .test_enable (scan_en),
+    .gated_clk   (seq_clk)
+  );
+
   // Frame loader and channel buffers
   tdec_loader u_loader (
     .clk            (clk),
@@ -347,8 +359,9 @@ module tdec #(
   tdec_seq #(
     .WINDOWS (WINDOWS)
   ) u_seq (
-    .clk                 (clk),
+    .clk                 (seq_clk),
     .rst_n               (core_rst_n),
+    .clock_enable        (seq_clock_enable),
     .full                (full),
     .beat_count          (beat_count),
     .early               (early),
@@ -877,6 +890,30 @@ module tdec #(
         else $error("an output beat was accepted while the core logic is in reset");
       assert (!(clear_request && !u_counters.clear_seen))
         else $error("a clear reached the core logic in reset");
+    end
+  end
+
+  // Check that the sequencer's gate closes only on a settled sequencer
+  // The check starts once an edge has reset the sequencer, because its flops
+  // and the gate's reset flop start unknown.
+  logic clock_seen = 1'b0;
+  logic seq_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    clock_seen <= 1'b1;
+    if (clock_seen && !core_rst_n) begin
+      seq_reset_seen <= 1'b1;
+    end
+    if (seq_reset_seen && !u_cg_seq.open) begin
+      assert (u_seq.settled && !u_seq.frame_ready && !array_half)
+        else $error("the sequencer's gate closed before its phase and pipelines settled");
+      assert (!(inner_step_valid || middle_step_valid || outer_step_valid || prefetch_start))
+        else $error("the sequencer's gate closed on a step valid or prefetch start");
+      assert (!(inner_in_valid || middle_in_valid || outer_in_valid || inner_pass_start || middle_pass_start
+          || outer_pass_start))
+        else $error("the sequencer's gate closed on an array input valid or pass start");
+      assert (!(frame_start || release_buffer != '0 || output_start))
+        else $error("the sequencer's gate closed on a frame start, buffer release or output start");
     end
   end
 

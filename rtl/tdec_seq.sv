@@ -5,6 +5,7 @@ module tdec_seq #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  output logic            clock_enable,
 
   input  logic [1:0]      full,
   input  logic [1:0][8:0] beat_count,
@@ -85,6 +86,7 @@ module tdec_seq #(
   logic [2:0]  half_pipe;
   logic [1:0]  start_pipe;
   logic        start_step;
+  logic        settled;
 
   // Pass kind by position in the iteration
   function automatic logic is_inner(input logic [4:0] index);
@@ -273,6 +275,21 @@ module tdec_seq #(
       inner_clock_enable <= start_pipe[1] && inner_kind || inner_clock_enable && !inner_pass_done;
       middle_clock_enable <= start_pipe[1] && middle_kind || middle_clock_enable && !middle_pass_done;
       outer_clock_enable <= start_pipe[1] && outer_kind || outer_clock_enable && !outer_pass_done;
+    end
+  end
+
+  // Keep the sequencer clocked until it has settled
+  // In IDLE with no frame ready and these bits low, the other registers hold
+  // or load zeros, and the registered flag keeps the gate open for that one
+  // edge. The gate adds the full flags for the edge that takes a frame.
+  assign settled = phase == IDLE && !half && valid_pipe == '0 && half_pipe == '0 && start_pipe == '0
+    && !inner_clock_enable && !middle_clock_enable && !outer_clock_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b0;
+    end else begin
+      clock_enable <= frame_ready || !settled;
     end
   end
 
