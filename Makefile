@@ -254,6 +254,7 @@ function:
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory own-seq-gate own-seq-gate-fails
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory ci-flow
 
@@ -287,7 +288,7 @@ OWN_ORFS = $(ORFS) run NUM_CORES=$(OWN_CORES) LOG_DIR=$(OWN_LOGS)
 .PHONY: own own-fails
 own:
 	@failed=""; \
-	for check in scan reset utilization clock-tree fanout slvt power clones; do \
+	for check in scan reset utilization clock-tree fanout slvt power clones seq-gate; do \
 		$(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
@@ -295,7 +296,7 @@ own:
 
 own-fails:
 	@failed=""; \
-	for check in scan reset utilization clock-tree fanout slvt power clones; do \
+	for check in scan reset utilization clock-tree fanout slvt power clones seq-gate; do \
 		$(MAKE) --no-print-directory own-$$check-fails || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Bad inputs passed by:$$failed"; exit 1; fi; \
@@ -409,6 +410,19 @@ own-clones-fails: $(OWN_PLACED_TABLE)
 	@mkdir -p $(OWN_CASES)
 	OWN_CASE=clone OWN_SOURCE=$(OWN_LATEST) OWN_CASE_ODB=$(OWN_CASES)/clone.odb openroad -no_init -no_splash -exit scripts/own/bad_case.tcl
 	$(call own_must_fail,$(OWN_CLONES_ORFS) RUN_LOG_NAME_STEM=clone_record_case OWN_ODB=$(CURDIR)/$(OWN_CASES)/clone.odb OWN_RUN= OWN_RECORDS=$(CURDIR)/$(OWN_CASES)/clone-record.rst,$(OWN_LOGS)/clone_record_case.out,Clone without cause)
+
+# No sequencer register changes at an edge at which its clock gate is
+# closed, proved by induction on the RTL at both window counts
+.PHONY: own-seq-gate own-seq-gate-fails
+own-seq-gate:
+	@mkdir -p $(OWN_LOGS)
+	python3 scripts/own/seq_gate.py | tee $(OWN_LOGS)/seq_gate.log
+
+# The gate's enable without the full flags misses the edge that takes a frame
+own-seq-gate-fails:
+	@mkdir -p $(OWN_CASES)
+	sed '/u_cg_seq (/,/);/s/ || full\[0\] || full\[1\]//' rtl/tdec.sv > $(OWN_CASES)/tdec_no_full.sv
+	$(call own_must_fail,python3 scripts/own/seq_gate.py --top $(OWN_CASES)/tdec_no_full.sv --name no_full,$(OWN_LOGS)/seq_gate_no_full.log,FAIL: seq_gate: a register changes at a closed gate)
 
 # Idle power against full load, from bench activity on the netlist
 OWN_POWER_DIR := $(CURDIR)/$(OWN_DIR)/power
