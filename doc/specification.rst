@@ -353,6 +353,13 @@ which the registered flag comes one cycle late. The gate closes once the
 decoded frame's buffer is released, and stays closed while the next frame is
 loaded.
 
+``make own-seq-gate`` proves the gate safe with a Yosys induction on the
+sequencer alone, at two and at four windows. It reads the gate's enable from
+the top level, and shows that from any defined state followed by a reset
+edge, with every input free, no register of the sequencer changes at an edge
+at which the gate is closed. The check fails on an enable without the full
+flags, which misses the edge that takes a frame.
+
 With no frame in the decoder the root, the loader's input stage, the address
 generators, the permutation networks and the register block are clocked. The
 SRAM clock pins hang on the ungated tree. Synthesis infers register-level

@@ -80,6 +80,7 @@ limit, and the change is not yet routed.
 | idle power | at most 15% of full load | 13.2% typical, 17.5% slow (slow listed in `signoff/pending`); r11: 10.9% and 18.3% | `make own-power` on r13's final layout |
 | starting utilization | 53% | 52.92% | `make own-utilization` on r13's floorplan |
 | scan chains | 16, chain 15 on `axil_clk` only | 16 chains of up to 1,078 flops shift correctly | `make own-scan` on r13's final layout |
+| sequencer clock gate | no sequencer register changes at an edge with its gate closed | proven by induction at two and four windows, 71 register bits | `make own-seq-gate` on the RTL of commit 3fe9795 |
 | reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r13's synthesis |
 | register fanout | at most 32 loads in the routed netlist | 18 (largest broadcast 2,170 sinks through 53 buffers, worst setup slack through a broadcast +10.4 ps) | `make own-fanout` on r13's final layout, record "Register fanout, r13" |
 | cloned registers | each recorded with its timing | none (at placement the worst fanout was 18 and the worst slack through a broadcast +96.2 ps) | `make own-clones` on r13's placed and final layouts, record "Cloned registers, r13" |
@@ -99,7 +100,7 @@ use and fails if a tool is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks, flow through placement with its checks |
+| `make ci` | the test command: model tests, the sequencer gate proof, sign-off function checks, flow through placement with its checks |
 | `make model-test` | the model's own tests |
 | `make model-vectors` | regenerates `tests/cases/` from the model |
 | `make unit` | SISO array unit tests against the model's window traces |
@@ -111,6 +112,7 @@ use and fails if a tool is missing.
 | `make views-check`, `make views-check-fails` | the views read back as a macro in a small top level at each corner, and the check on a LEF and a Liberty view with a pin or an arc removed |
 | `make signoff` | the whole level: layout to GDS, views, the full `signoff` run and the own checks |
 | `make own`, `make own-fails` | the project's own checks, and each on its bad input |
+| `make own-seq-gate` | the induction proof of the sequencer's clock gate on the RTL, in seconds (also run by `make ci`) |
 | `make own-fanout own-clones OWN_RUN=r14` | the fanout and clone checks, with their records renewed in `runs/` for run r14 |
 | `make clock-report` | port-register spread and register clock-pin slew at each corner on the global routes (`CLOCK_REPORT_SPEF` for extracted wires) |
 | `make drc-summary` | the router's violations of one iteration (`DRC_ITERATION`, first by default) by layer, rule, tile, macro distance and cell type |
