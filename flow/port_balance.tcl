@@ -121,3 +121,39 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# Upsize the register gate above each port register still over 40 ps late
+# A lift below a synthesized ICGx1 gains little, because the gate's own
+# output is late. In a trial tree of commit 3fe9795 one scan chain end stayed
+# 54 ps after the mean at the slow corner behind such a gate, and ICGx2 in
+# LVT brought the latest port register to 41 ps.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set mean [mean_clock_arrival clk slow]
+set upsized 0
+dict for {name arrival} $arrivals {
+  if {$arrival <= $mean + 0.8 * $::port_band} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      incr upsized
+      break
+    }
+    if {[$inst findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+if {$upsized > 0} {
+  estimate_parasitics -placement
+  set arrivals [port_arrivals $port_pins]
+  port_report "after $upsized register gates upsized" $arrivals
+}
