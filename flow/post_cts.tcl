@@ -3,8 +3,11 @@
 # Give each SRAM clock pin a buffer of its own beside the macro, fed from the
 # net one level above the nearest register leaf of its former clock net, so
 # the SRAM is clocked with those registers
+# BUFx6f keeps the SRAM clock's arrival and hold where BUFx12 had them, at
+# 44 ps of slew (slow corner), and these buffers toggle while the decoder
+# idles. BUFx4 put the SRAM clock 20 ps later and hold 10 ps worse.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 dict for {name net_name} $::sram_clock_nets {
   set pin [[$block findInst $name] findITerm clk]
