@@ -125,9 +125,10 @@ for {set round 0} {$round < 3} {incr round} {
 # Upsize the register gate above each port register still over 40 ps late
 # A lift below a synthesized ICGx1 gains little, because the gate's own
 # output is late. In a trial tree of commit 3fe9795 one scan chain end stayed
-# 54 ps after the mean at the slow corner behind such a gate, and ICGx2 in
-# LVT brought the latest port register to 41 ps.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# 54 ps after the mean at the slow corner behind such a gate, and ICGx4 in
+# LVT brought the latest port register to 41 ps. ICGx4 is the gate that the
+# benches already model (ICGx2 gave the same figure).
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set mean [mean_clock_arrival clk slow]
 set upsized 0
 dict for {name arrival} $arrivals {
