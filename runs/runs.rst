@@ -51,6 +51,8 @@ r14   01b87e5  2       route, 1st   not run   not run      not run 0          19
 r15a  d0d52c7  2       placement    -323.6    -24,977.3    -10.8   not run    none   not kept not kept
 r15b  d0d52c7  2       placement    -398.5    -28,395.4    -10.9   not run    none   not kept not kept
 r15c  d0d52c7  2       placement    -641.0    -52,231.9    -10.9   not run    none   not kept not kept
+r18   3fe9795  2       clock tree   0.0       0.0          -32.7   not run    none   not kept not kept
+r18   9fb3d44  2       clock tree   0.0       0.0          -30.4   not run    none   not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -60,7 +62,9 @@ Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r12-port-enables.rst``, ``r13-clean-checkout.rst``,
 ``r14-clock-and-layers.rst``, ``r15-placement-regions.rst`` (the r15 rows
 are placement trials on r14's floorplan with region scripts that are not
-kept), ``r16-port-gates.rst`` (a trial to the clock tree, power only). The latency and
+kept), ``r16-port-gates.rst`` (a trial to the clock tree, power only),
+``r18-seq-gate.rst`` (a trial to the clock tree of the sequencer gate, with
+the tree stage run again on two flow changes). The latency and
 frame time of every frame, on the RTL and on r13's final netlist, are in
 ``latency-record.rst``.
 

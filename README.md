@@ -60,6 +60,13 @@ routed). Commit b67dda8 gates the 148 port-enabled flops that can take a
 gate at their clock leaves. On a trial to the clock tree (r16) idle power
 at the slow corner fell from 19.7% to 15.8% of full load, still over the
 limit, and the change is not yet routed.
+Commit 3fe9795 puts the sequencer behind a root clock gate of its own. On a
+trial to the clock tree (r18, placement parasitics, the routed ECO's
+threshold swaps emulated) idle power at the slow corner is 14.3% of full
+load against 16.5% on r17's tree. With the SRAM clock buffers as BUFx6f and
+the late port registers' gates upsized, the tree stage run again reads
+14.1% (9.4% at the typical corner), with every port register within 50 ps
+of the mean at each corner. None of this is routed yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
