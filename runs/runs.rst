@@ -55,6 +55,12 @@ r17   4f0a490  2       placement    +1.0      0.0          -10.9   not run    no
 r17   4f0a490  2       clock tree   0.0       0.0          -65.9   not run    none   not kept not kept
 r17   4f0a490  2       global route +3.2      0.0          +2.1    0          none   not kept not kept
 r17   4f0a490  2       route, 1st   not run   not run      not run 0          18,915 not kept not kept
+r18   4f0a490  2       placement    -0.9      -1.2         -10.8   not run    none   not kept not kept
+r18   4f0a490  2       clock tree   0.0       0.0          -47.6   not run    none   not kept not kept
+r18   4f0a490  2       global route +5.8      0.0          +2.6    0          none   not kept not kept
+r18   4f0a490  2       route, 1st   not run   not run      not run 0          14,643 not kept not kept
+r19   3fe9795  2       clock tree   0.0       0.0          -32.7   not run    none   not kept not kept
+r19   9fb3d44  2       clock tree   0.0       0.0          -30.4   not run    none   not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -64,7 +70,11 @@ Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
 ``r12-port-enables.rst``, ``r13-clean-checkout.rst``,
 ``r14-clock-and-layers.rst``, ``r15-placement-regions.rst`` (the r15 rows
 are placement trials on r14's floorplan with region scripts that are not
-kept), ``r16-port-gates.rst`` (a trial to the clock tree, power only). The latency and
+kept), ``r16-port-gates.rst`` (a trial to the clock tree, power only),
+``r17-padding-and-port-gates.rst`` (a full run whose router was lost),
+``r18-cells-and-density.rst`` (a trial into routing with fewer AND-OR cells
+and a lower density), ``r19-seq-gate.rst`` (a trial to the clock tree of the sequencer gate, with
+the tree stage run again on two flow changes). The latency and
 frame time of every frame, on the RTL and on r13's final netlist, are in
 ``latency-record.rst``.
 
