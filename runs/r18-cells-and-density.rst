@@ -40,8 +40,9 @@ OR5x1 with 24 to 37 violations each. Violations still grow with density,
 from 14.2 per 5 um tile at 45% to 20.5 at 60%. What the router calls
 rechecks, 59% of what is left, changed little (M2 4,708, M3 3,237).
 
-The second iteration ran as long as r17's to the same point (30% after
-24 minutes) with fewer violations left (9,897 against 13,466).
+The second iteration reached 40% in 32 minutes with 9,897 violations
+left, where r17's took 36 minutes and had 13,466. The trial was stopped
+there to free the machine, so it has no routed database.
 
 Taking the two changes apart on r17's tiles: at equal local density r18's
 tiles hold about a fifth fewer violations (20.5 against 26.4 per tile at

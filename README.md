@@ -16,13 +16,14 @@ the chip around the block and the design review table.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 8a97c9f:
-since then the RTL has not changed, and the fixes that the runs called for
-were made in synthesis and layout. The outline is fixed with it at a core of
-210.114 x 131.490 um and a die of 212.274 x 133.650 um (`TDEC_CORE_SIZE` in
-`flow/config.mk`), from run r12's measured area at 53% starting utilization
-and 1.6:1. After freeze, an RTL change needs a reason from a report, a
-review or a failing test.
+The design is not signed off. RTL freeze is declared at commit 8a97c9f,
+and the fixes that the runs called for were made in synthesis and layout,
+with one exception: commit 3fe9795 adds a root clock gate for the sequencer,
+for the idle-power miss that runs r13 and r17 report. The outline is fixed
+with the freeze at a core of 210.114 x 131.490 um and a die of 212.274 x
+133.650 um (`TDEC_CORE_SIZE` in `flow/config.mk`), from run r12's measured
+area at 53% starting utilization and 1.6:1. After freeze, an RTL change
+needs a reason from a report, a review or a failing test.
 
 Run r13 is `make signoff` from a clean checkout of commit f2b7120, at 14
 threads: synthesis to GDS, the hand-off views, the full `signoff` run and
@@ -45,28 +46,31 @@ full load against 15% (13.2% at the typical corner).
 
 Every failing check is listed in `signoff/pending` with its figure and
 cause, and each figure names the run that gave it (records in `runs/`).
-Hold buffers on the routed layout cost a new detailed route of the whole
-block, so the flow leaves them to `make eco`.
+The flow leaves hold buffers on the routed layout to `make eco`, which
+routes only the buffers' nets; it has not yet run on this block.
 
-Run r14 (commit 01b87e5) splits long clock leaves, balances the port
-registers to the mean of all clk registers and moves global routing off M2
-and M3. On its global routes every port register lies within 50 ps of the
-mean at every corner (-17.7 to +39.4 ps) and the worst register clock-pin
-slew at the typical corner is 40.6 ps. It has not been routed to the end,
-so these misses stay open until a routed run shows them closed. Its first
-router iteration left 19,735 violations, clustered on the multi-input
-AND-OR cells, which the flow now pads by a site (commit d8eb422, not yet
-routed). Commit b67dda8 gates the 148 port-enabled flops that can take a
-gate at their clock leaves. On a trial to the clock tree (r16) idle power
-at the slow corner fell from 19.7% to 15.8% of full load, still over the
-limit, and the change is not yet routed.
-Commit 3fe9795 puts the sequencer behind a root clock gate of its own. On a
-trial to the clock tree (r19, placement parasitics, the routed ECO's
-threshold swaps emulated) idle power at the slow corner is 14.3% of full
-load against 16.5% on r17's tree. With the SRAM clock buffers as BUFx6f and
-the late port registers' gates upsized, the tree stage run again reads
-14.1% (9.4% at the typical corner), with every port register within 50 ps
-of the mean at each corner. None of this is routed yet.
+Since r13 the flow splits long clock leaves, balances the port registers to
+the mean of all clk registers, moves global routing off M2 and M3 and gates
+148 port-enabled flops at their clock leaves. Run r17 (commit 4f0a490)
+carries all of it. On its global routes setup and hold are met, every port
+register lies within 50 ps of the mean at every corner (-14.7 to +31.0 ps
+at the slow corner) and the worst register clock-pin slew at the typical
+corner is 38.6 ps. Its router was killed for want of memory in its second
+iteration, when a trial route started beside it, so these misses stay open
+until a routed run shows them closed.
+
+Detailed routing takes about four hours, and a full run over six. Trial
+r18 showed that the router's M2 end-of-line violations come from the five-
+and six-input AND-OR cells, which the flow no longer uses (commit 02764cc).
+Without them, and with a lower placement density that was not kept, the
+first iteration left 23% fewer violations and took 16% less CPU time.
+
+On r17's tree (placement parasitics, the routed ECO's threshold swaps
+emulated) idle power at the slow corner is 16.5% of full load. With the
+sequencer's gate, BUFx6f SRAM clock buffers and the late port registers'
+gates upsized, a trial to the clock tree (r19) reads 14.1% (9.4% at the
+typical corner), with every port register within 50 ps of the mean. None
+of these changes is routed yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
