@@ -170,3 +170,14 @@ from synthesis to detailed placement had the same checksums as that run's.
 A broken model test and a flipped macro each made the whole target fail.
 In these clones ``signoff`` reported lock as not applicable, since the
 locked files were not beside them.
+
+``.ci/run`` on a clean clone of commit eca0c57 (the AND-OR cells left out,
+the sequencer gate and its proof check) with an empty home folder passed in
+16.6 minutes at 8 threads, while a build of the same commit used 6 more:
+model tests 13 passed, 0 failed; the sequencer gate proof passed and
+rejected its bad input; ``signoff`` design, bench, coverage and mutants
+passed (27 of 30 and 19 of 20, the same four survivors, 469 s; lock not
+applicable in the clone); the flow through placement (57,098 cells, setup
++24.5 ps at the slow corner), its checks, the flipped-macro case (rejected)
+and ``signoff --early`` (SIGNOFF PARTIAL, placement, exceptions,
+constrained and sdc passed).
