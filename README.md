@@ -85,7 +85,7 @@ of these changes is routed yet.
 | outline | about 1.6:1, 53% starting utilization | 210.114 x 131.490 um core, 212.274 x 133.650 um die, 52.9% at the floorplan, fixed at RTL freeze | r12 |
 | SLVT share | at most 35% of cells | 2.3% of 68,198 cells | `make own-slvt` on r13's final layout |
 | bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r13 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants` in `make ci` on a clean clone of commit d8eb422 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants` in `make ci` on a clean clone of commit eca0c57 |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff` on r13 |
 | clock tree | skew and insertion reported | clk skew 151 ps slow (insertion 539 to 690 ps), 124 ps fast (305 to 430 ps); axil_clk 3 ps and 2 ps | `make own-clock-tree` on r13's final layout |
 | idle power | at most 15% of full load | 13.2% typical, 17.5% slow (slow listed in `signoff/pending`); r11: 10.9% and 18.3% | `make own-power` on r13's final layout |
