@@ -61,6 +61,8 @@ r18   4f0a490  2       global route +5.8      0.0          +2.6    0          no
 r18   4f0a490  2       route, 1st   not run   not run      not run 0          14,643 not kept not kept
 r19   3fe9795  2       clock tree   0.0       0.0          -32.7   not run    none   not kept not kept
 r19   9fb3d44  2       clock tree   0.0       0.0          -30.4   not run    none   not kept not kept
+r20   eca0c57  2       placement    +24.5     0.0          -11.0   not run    none   57,098   not kept
+r20   eca0c57  2       clock tree   0.0       0.0          -35.5   not run    none   not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -74,7 +76,9 @@ kept), ``r16-port-gates.rst`` (a trial to the clock tree, power only),
 ``r17-padding-and-port-gates.rst`` (a full run whose router was lost),
 ``r18-cells-and-density.rst`` (a trial into routing with fewer AND-OR cells
 and a lower density), ``r19-seq-gate.rst`` (a trial to the clock tree of the sequencer gate, with
-the tree stage run again on two flow changes). The latency and
+the tree stage run again on two flow changes), ``r20-merged-flow.rst`` (the
+merged flow to global route; its placement row is CI's placement of the
+same commit). The latency and
 frame time of every frame, on the RTL and on r13's final netlist, are in
 ``latency-record.rst``.
 
