@@ -63,6 +63,11 @@ r19   3fe9795  2       clock tree   0.0       0.0          -32.7   not run    no
 r19   9fb3d44  2       clock tree   0.0       0.0          -30.4   not run    none   not kept not kept
 r20   eca0c57  2       placement    +24.5     0.0          -11.0   not run    none   57,098   not kept
 r20   eca0c57  2       clock tree   0.0       0.0          -35.5   not run    none   not kept not kept
+r21   a5277e8  2       global route -12.1     -66.6        -1.6    0          none   63,779   not kept
+r21   a5277e8  2       route, 1st   not run   not run      not run 0          14,783 not kept not kept
+r21   a5277e8  2       route        +4.9      0.0          -20.8   0          0      not kept not kept
+r21   a5277e8  2       route, ECO   +5.5      0.0          -8.9    0          0      not kept not kept
+r21   a5277e8  2       sign-off     +4.6      0.0          -8.9    0          0      63,787   11,152
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -78,7 +83,8 @@ kept), ``r16-port-gates.rst`` (a trial to the clock tree, power only),
 and a lower density), ``r19-seq-gate.rst`` (a trial to the clock tree of the sequencer gate, with
 the tree stage run again on two flow changes), ``r20-merged-flow.rst`` (the
 merged flow to global route; its placement row is CI's placement of the
-same commit). The latency and
+same commit), ``r21-merged-flow-routed.rst`` (r20 continued through
+detailed routing and sign-off). The latency and
 frame time of every frame, on the RTL and on r13's final netlist, are in
 ``latency-record.rst``.
 

@@ -12,7 +12,7 @@ The documents are in `doc/`: the specification, the decoding algorithm, the
 interface (ports, registers and their behaviour), the integration notes for
 the chip around the block and the design review table.
 
-![Routed layout of run r13, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
+![Routed layout of run r21, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
 
 ## Status
 
@@ -25,75 +25,68 @@ with the freeze at a core of 210.114 x 131.490 um and a die of 212.274 x
 area at 53% starting utilization and 1.6:1. After freeze, an RTL change
 needs a reason from a report, a review or a failing test.
 
-Run r13 is `make signoff` from a clean checkout of commit f2b7120, at 14
-threads: synthesis to GDS, the hand-off views, the full `signoff` run and
-the own checks, in 6 hours 28 minutes (4 hours 18 of them in detailed routing,
-which reached no violations). `signoff` ended SIGNOFF FAIL with 24 checks
-passed. Setup is +10.4 ps at the slow corner. Routing, DRC, LVS, the static
-IR drop (1.48% against 3%) and the electrical checks pass; electrical
-failed only on its pending row for r11's data-pin slews, which has nothing
-left to cover and was removed. Still failing are:
+Run r21 is `make signoff NUM_CORES=14` on the flow of commit a5277e8,
+continued from run r20's clock-tree database of the same flow, so it is not
+a run from a clean checkout. Detailed routing reached no violations in
+3 hours 16 minutes (r13: 4 hours 18). `signoff` ended SIGNOFF FAIL with 26
+checks passed. Setup is +4.6 ps at the slow corner. Routing, DRC, LVS, the
+static IR drop (1.47% against 3%), electrical, power, the bench on both
+netlists, coverage and mutants pass. Still open is hold at the fast corner:
+2 of 33,677 endpoints miss by up to 8.9 ps, worst `u_loader/write_data[63]`
+to an SRAM data input. The typical (+11.3 ps) and slow (+28.1 ps) corners
+pass. The two clock misses of r13 are closed: every port register lies
+within 41 ps of the mean at every corner, and the worst register clock-pin
+slew at the typical corner is 39.3 ps against 60 ps. Their pending rows are
+removed. The record check failed only because the cell change of commit
+02764cc moved two recorded figures (cells at synthesis, wire length).
 
-- hold by 6.0 ps at the fast corner on one endpoint, `rst_n` to
-  `reset_delay[0]`;
-- port skew: 7 of 275 port registers over 50 ps from the mean, worst 58.6 ps
-  (`reset_delay[0]` again, clocked late);
-- clock-pin slew at the typical corner: 8 register clock pins over 60 ps,
-  worst 63.6 ps, on two leaves of the register tree that reach 56 to 74 um;
+With the two clock rows and the idle-power row removed from
+`signoff/pending`, a second `signoff` run on the same layout ended SIGNOFF
+OPEN with 27 checks passed: only hold is open, on its pending row. That
+run renewed `runs/signoff.csv` with r21's figures.
 
-The own checks all pass except idle power at the slow corner: 17.5% of
-full load against 15% (13.2% at the typical corner).
+The own checks all pass on r21, idle power among them: 14.2% of full load
+at the slow corner and 9.1% at the typical corner, against 15% (r13: 17.5%
+and 13.2%). The sequencer's root gate, BUFx6f SRAM clock buffers and the
+upsized gates of late port registers made the difference.
 
 Every failing check is listed in `signoff/pending` with its figure and
 cause, and each figure names the run that gave it (records in `runs/`).
-The flow leaves hold buffers on the routed layout to `make eco`, which
-routes only the buffers' nets; it has not yet run on this block.
+`make eco` adds hold buffers on the routed layout and routes only their
+nets. On r21 it added 35 buffers on 70 nets, but its router still visits
+every window of the die and was at 10% of its first iteration after 20
+minutes at 4 threads, so it was stopped and the hold misses stay open.
 
-Since r13 the flow splits long clock leaves, balances the port registers to
-the mean of all clk registers, moves global routing off M2 and M3 and gates
-148 port-enabled flops at their clock leaves. Run r17 (commit 4f0a490)
-carries all of it. On its global routes setup and hold are met, every port
-register lies within 50 ps of the mean at every corner (-14.7 to +31.0 ps
-at the slow corner) and the worst register clock-pin slew at the typical
-corner is 38.6 ps. Its router was killed for want of memory in its second
-iteration, when a trial route started beside it, so these misses stay open
-until a routed run shows them closed.
-
-Detailed routing takes about four hours, and a full run over six. Trial
-r18 showed that the router's M2 end-of-line violations come from the five-
-and six-input AND-OR cells, which the flow no longer uses (commit 02764cc).
-Without them, and with a lower placement density that was not kept, the
-first iteration left 23% fewer violations and took 16% less CPU time.
-
-On r17's tree (placement parasitics, the routed ECO's threshold swaps
-emulated) idle power at the slow corner is 16.5% of full load. With the
-sequencer's gate, BUFx6f SRAM clock buffers and the late port registers'
-gates upsized, a trial to the clock tree (r19) reads 14.1% (9.4% at the
-typical corner), with every port register within 50 ps of the mean. None
-of these changes is routed yet.
+Detailed routing is still over the 2-hour target, and a full run from a
+clean checkout over six hours. In r21's first router iteration 59% of the
+14,783 violations were the router's open-net markers ("Recheck"), 89% of
+them on M2 and M3, so the first iteration fails mostly by leaving
+connections unmade in the lower layers.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, routed | setup and hold not negative | setup +10.4 ps, hold -7.5 ps on 1 endpoint (fast corner) | r13, flow's extraction after the routed ECO |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; open slack (hold), clocks (port skew, clock-pin slew) and goals; electrical failed only on a pending row that is now removed | r13, `make signoff` from a clean checkout, `runs/signoff.csv` |
-| sign-off timing | every mode and corner | setup +10.4 ps (SS); hold -6.0 ps (FF, 1 endpoint), +1.7 ps (TT), +19.7 ps (SS) | r13, `signoff` |
-| detailed route | no violations | 0 | r11, r13 |
-| global route | no overflow | 0 overflow | r11, r12, r13 |
+| core clock, routed | setup and hold not negative | setup +5.5 ps, hold -8.9 ps on 17 endpoints (fast corner) | r21, flow's extraction after the routed ECO |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open slack (hold at the fast corner, on its pending row) | r21, second `signoff` run on the final layout, `runs/signoff.csv` |
+| sign-off timing | every mode and corner | setup +4.6 ps (SS); hold -8.9 ps (FF, 2 endpoints), +11.3 ps (TT), +28.1 ps (SS) | r21, `signoff` |
+| port registers | within 50 ps of their mean at every corner | 40.9 ps (SS), 32.9 ps (TT), 25.5 ps (FF) | r21, `signoff` |
+| register clock-pin slew | at most 60 ps at the typical corner | 39.3 ps | r21, `signoff` |
+| detailed route | no violations | 0, in 3 hours 16 minutes at 14 threads | r21 |
+| global route | no overflow | 0 overflow | r13, r21 |
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
 | latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
-| cells | about 48,000 placed | 63,939 at synthesis, 68,198 placed in the final layout with the tree and repair buffers, and 4,247 taps besides | r13, `signoff` |
+| cells | about 48,000 placed | 59,031 at synthesis, 63,787 placed in the final layout with the tree and repair buffers | r21, `signoff` |
 | outline | about 1.6:1, 53% starting utilization | 210.114 x 131.490 um core, 212.274 x 133.650 um die, 52.9% at the floorplan, fixed at RTL freeze | r12 |
-| SLVT share | at most 35% of cells | 2.3% of 68,198 cells | `make own-slvt` on r13's final layout |
-| bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r13 |
+| SLVT share | at most 35% of cells | 2.8% of 63,787 cells | `make own-slvt` on r21's final layout |
+| bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r21 |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants` in `make ci` on a clean clone of commit eca0c57 |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff` on r13 |
-| clock tree | skew and insertion reported | clk skew 151 ps slow (insertion 539 to 690 ps), 124 ps fast (305 to 430 ps); axil_clk 3 ps and 2 ps | `make own-clock-tree` on r13's final layout |
-| idle power | at most 15% of full load | 13.2% typical, 17.5% slow (slow listed in `signoff/pending`); r11: 10.9% and 18.3% | `make own-power` on r13's final layout |
-| starting utilization | 53% | 52.92% | `make own-utilization` on r13's floorplan |
-| scan chains | 16, chain 15 on `axil_clk` only | 16 chains of up to 1,078 flops shift correctly | `make own-scan` on r13's final layout |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff` on r21 |
+| clock tree | skew and insertion reported | clk skew 144 ps slow (insertion 508 to 653 ps), 108 ps fast (293 to 401 ps); axil_clk 12 ps and 7 ps | `make own-clock-tree` on r21's final layout |
+| idle power | at most 15% of full load | 9.1% typical, 14.2% slow (r13: 13.2% and 17.5%) | `make own-power` on r21's final layout |
+| starting utilization | 53% | 53.35% | `make own-utilization` on r21's floorplan |
+| scan chains | 16, chain 15 on `axil_clk` only | 16 chains of up to 1,078 flops shift correctly | `make own-scan` on r21's final layout |
 | sequencer clock gate | no sequencer register changes at an edge with its gate closed | proven by induction at two and four windows, 71 register bits | `make own-seq-gate` on the RTL of commit 3fe9795 |
-| reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r13's synthesis |
-| register fanout | at most 32 loads in the routed netlist | 18 (largest broadcast 2,170 sinks through 53 buffers, worst setup slack through a broadcast +10.4 ps) | `make own-fanout` on r13's final layout, record "Register fanout, r13" |
+| reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r21's synthesis |
+| register fanout | at most 32 loads in the routed netlist | 17 (largest broadcast 2,161 sinks through 61 buffers, worst setup slack through a broadcast +10.3 ps) | `make own-fanout` on r21's final layout; the record "Register fanout, r13" is r13's |
 | cloned registers | each recorded with its timing | none (at placement the worst fanout was 18 and the worst slack through a broadcast +96.2 ps) | `make own-clones` on r13's placed and final layouts, record "Cloned registers, r13" |
 
 The specification's limits file carries the two-window bounds of 23,000 and
