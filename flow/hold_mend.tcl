@@ -6,15 +6,22 @@
 # is mended here. The slowest cell that the setup slack at the pin can carry
 # is taken. Endpoints are read from the report, since the path objects of
 # find_timing_paths crashed the timer once a repair had run. With a margin
-# and a list of start points, only those paths are mended, up to the margin.
-proc mend_hold {label prefix {margin 0} {starts {}}} {
+# and a list of start points or end pins, only those paths are mended, up to
+# the margin.
+proc mend_hold {label prefix {margin 0} {starts {}} {ends {}}} {
   set count 0
   for {set round 0} {$round < 4} {incr round} {
     set missing {}
     sta::redirect_string_begin
-    set from [expr {[llength $starts] ? [list -from $starts] : {}}]
+    set only {}
+    if {[llength $starts]} {
+      lappend only -from $starts
+    }
+    if {[llength $ends]} {
+      lappend only -to $ends
+    }
     report_checks -path_delay min -corner fast -slack_max $margin -group_path_count 500 \
-      -endpoint_path_count 1 -format end {*}$from
+      -endpoint_path_count 1 -format end {*}$only
     set report [sta::redirect_string_end]
     foreach line [split $report \n] {
       if {![regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?\S+) \((VIOLATED|MET)\)} $line -> name slack]} {

@@ -34,6 +34,23 @@ foreach port [all_inputs] {
   }
 }
 mend_hold Post-GRT grt_input 25.0 $hold_inputs
+
+# Give the SRAM data, address and control inputs the same room. In run r21,
+# u_loader/write_data[63] to wd_in[63] of u_chan_1/u_macro held at -1.6 ps
+# here and missed by 8.9 ps at sign-off, as the routed clock wires into the
+# macros arrive later than their global-route estimate.
+set macro_inputs {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] \
+  -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ne "clk"} {
+    lappend macro_inputs $pin
+  }
+}
+if {[llength $macro_inputs] == 0} {
+  error "Post-GRT: no SRAM input pins found for the hold mend"
+}
+puts "Post-GRT: [llength $macro_inputs] SRAM input pins get 25 ps of hold room"
+mend_hold Post-GRT grt_macro 25.0 {} $macro_inputs
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
