@@ -192,8 +192,11 @@ views-check-fails:
 	$(call own_must_fail,VIEWS_CORNER=fast VIEWS_LIB=$(VIEWS_CHECK)/cases/no_arc_fast.lib $(VIEWS_CHECK_RUN),$(VIEWS_CHECK)/views_check_no_arc.log,FAIL: m_axis_tvalid has no clock-to-output arc)
 
 # The whole level from the sources: layout to GDS, views, sign-off and the
-# project's own checks. Sign-off failures do not stop the own checks.
+# project's own checks. The own checks run beside sign-off on OWN_CORES of the
+# cores, and sign-off failures do not stop them.
 SIGNOFF_LOG := build/signoff.log
+OWN_LOG := build/own.log
+SIGNOFF_CORES = $(shell n=$$(( $(NUM_CORES) - $(OWN_CORES) )); [ $$n -ge 1 ] && echo $$n || echo 1)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # main figures
@@ -204,8 +207,10 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
-	$(MAKE) --no-print-directory own || status=1; \
+	$(MAKE) --no-print-directory own > $(OWN_LOG) 2>&1 & own=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	wait $$own || status=1; \
+	cat $(OWN_LOG); \
 	tail -1 $(SIGNOFF_LOG); \
 	exit $$status
 
