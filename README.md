@@ -63,6 +63,13 @@ clean checkout over six hours. In r21's first router iteration 59% of the
 them on M2 and M3, so the first iteration fails mostly by leaving
 connections unmade in the lower layers.
 
+Two flow changes on main have not yet been through a run, so none of the
+figures above comes from them. The global-route hold mend now gives the
+SRAM data, address and control inputs 25 ps of hold room, as it gives the
+input ports, since r21's worst hold miss held at -1.6 ps on the global
+routes. `make signoff` now runs the own checks beside `signoff` instead of
+after it.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, routed | setup and hold not negative | setup +5.5 ps, hold -8.9 ps on 17 endpoints (fast corner) | r21, flow's extraction after the routed ECO |
