@@ -248,10 +248,12 @@ latency-record:
 	NUM_CORES=$(NUM_CORES) bash tb/run_bench.sh +test=workload +test=latency
 	python3 scripts/latency_record.py --tables $(LATENCY_TABLES) $(LATENCY_LOGS)
 
-# Frame 1 of the latency run comes out one cycle early
+# Frame 1 of the latency run comes out one cycle early, in its first-beat
+# line and in its last-beat line alike, so that the two agree
 latency-record-fails:
 	@mkdir -p $(OWN_CASES)
-	awk '/: frame 1 \(vector [0-9]+\) out, 32 beats match/ { sub(/[0-9]+ cycles after/, ($$(NF - 6) - 1) " cycles after") } 1' \
+	perl -pe 's/^cycle (\d+): frame 1 (\(vector \d+\)) first beat, (.*), (\d+) cycles from its start, (\d+) from/"cycle " . ($$1 - 1) . ": frame 1 $$2 first beat, $$3, " . ($$4 - 1) . " cycles from its start, " . ($$5 - 1) . " from"/e; \
+		s/(: frame 1 \(vector \d+\) out, 32 beats match, .*, )(\d+)( cycles after)/$$1 . ($$2 - 1) . $$3/e' \
 		$(LATENCY_GATESIM)/run.test=latency.ones.log > $(OWN_CASES)/latency_early_frame.log
 	$(call own_must_fail,python3 scripts/latency_record.py final/ones=$(LATENCY_GATESIM)/run.test=workload.ones.log final/ones=$(OWN_CASES)/latency_early_frame.log,$(OWN_LOGS)/latency_early_frame.log,decoder free is [^;]* not equal)
 

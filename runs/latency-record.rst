@@ -8,57 +8,42 @@ than 23,200 cycles after its last stored beat when the decoder is free
 the same for every frame, and that under back-to-back input the time from
 ``stat_frame_start`` to the frame's first output beat be the same for every
 frame. This record checks each claim frame by frame, on the RTL and on the
-final (routed) netlist of run r13.
+final (routed) netlist of run r22.
 
 What was run
 ------------
 
-The bench now prints one line per frame at its first output beat. The line
+The bench prints one line per frame at its first output beat. The line
 gives the cycle of the frame's ``stat_frame_start`` pulse, the cycle of its
 last stored beat, and the cycles from each of them to the output::
 
     cycle 43275: frame 1 (vector 1) first beat, started at cycle 21780, stored at cycle 539, 21495 cycles from its start, 42736 from its last stored beat
 
-This ``$display`` is the only change to ``tb/tdec_tb.sv``, so stimulus,
-checks and verdicts are as before. All ten bench runs pass with it on the
-RTL (``tb/run_bench.sh`` at 3 threads), and ``signoff run signoff/tdec.toml
---only bench -j 3`` passed 14 of 14 items with the figures r13 recorded
-(frame 21,494, latency 21,498, start to output 21,495 cycles).
+The record is this command, run in a clean checkout of commit 1598954 after
+run r22's ``make signoff`` and its second ``signoff`` run on the same
+layout, which left the gate-level logs in
+``build/signoff/tdec/gatesim/final``::
 
-The record itself is this command, at commit 19841de with the changes
-described here::
+    make latency-record NUM_CORES=6
 
-    make latency-record NUM_CORES=3
-
-with ``build/`` holding r13's build, whose sign-off left its gate-level logs in
-``build/signoff/tdec/gatesim/final``.
-
-The RTL is the frozen RTL of commit 8a97c9f, and the bench and vectors are
-those of commit f2b7120 apart from the new line. The target runs
-``tb/run_bench.sh +test=workload +test=latency`` on the RTL under Verilator
-(logs named ``rtl`` below). It then runs ``scripts/latency_record.py`` over
-those two logs and over the workload and latency logs of r13's gate-level
-runs on the final netlist, from the sign-off's four start states
-(``final/ones`` and ``final/seed1`` to ``final/seed3``).
-
-r13's gate-level bench was built before the per-frame line existed, so
-those logs are read as they stand. For them the script takes each first
-output beat from the latency printed with the frame's last beat. It takes the
-workload starts from frame 0's start-to-output time and the six frame start
-intervals that the bench prints. The latency run prints no start, so its
-gate-level start columns read "not printed". The gate-level binary was not
-run again, because it would print the same lines.
+It runs ``tb/run_bench.sh +test=workload +test=latency`` on the RTL under
+Verilator (logs named ``rtl`` below), then ``scripts/latency_record.py``
+over those two logs and over the workload and latency logs of the
+sign-off's gate-level runs on r22's final (routed) netlist, from its four
+start states (``final/ones`` and ``final/seed1`` to ``final/seed3``). The
+sign-off built its gate-level bench from the same ``tb/tdec_tb.sv``, so
+every log prints the per-frame lines, and every column is read from them.
 
 Result
 ------
 
 Every claim holds, on the RTL and from all four gate-level starts, which
-agree with the RTL to the cycle in every column that both print::
+agree with the RTL to the cycle in every column::
 
-    PASS: start to first output, every workload frame: 21,495 cycles over 35 frames, equal
+    PASS: start to first output, every workload frame: 21,495 cycles over 40 frames, equal
     PASS: latency, every frame with the decoder free: 21,498 cycles over 20 frames, equal
     PASS: latency with the decoder free: 21,498 cycles over 20 frames, at most 23,200
-    PASS: frame start spacing, workload: 21,494 cycles over 30 intervals, at most 23,000
+    PASS: frame start spacing, workload: 21,494 cycles over 35 intervals, at most 23,000
     PASS: latency_record: 10 logs, start to first output 21495, latency 21498, frame start spacing at most 21494 cycles
 
 The latency leaves 1,702 cycles to its bound and the frame time 1,506. The
@@ -66,7 +51,8 @@ The latency leaves 1,702 cycles to its bound and the frame time 1,506. The
 an early-``tlast`` and a long frame among them, and frame 0 of each workload
 run. ``signoff`` judges the bench's headline frame time and latency on the
 RTL against the same bounds. This record adds every frame and the
-gate-level runs.
+gate-level runs. The earlier record of run r13 read gate-level logs that
+were built before the per-frame line existed; its figures were the same.
 
 Tables
 ------
@@ -83,13 +69,20 @@ is written by ``scripts/latency_record.py``.
 Bad inputs
 ----------
 
-``make latency-record-fails`` takes one cycle off frame 1's latency in r13's
-``final/ones`` latency log and runs the script on it with the matching
-workload log. The script must fail on it, and did::
+``make latency-record-fails`` takes one cycle off frame 1's latency in r22's
+``final/ones`` latency log, in its first-beat line and its last-beat line
+alike, and runs the script on it with the matching workload log. The
+script must fail on it, and did::
 
     FAIL: latency, every frame with the decoder free: 21,497, 21,498 cycles over 4 frames, equal
     FAIL: latency_record: latency, every frame with the decoder free is 21,497, 21,498, not equal
     PASS: the check rejected the bad input (decoder free is [^;]* not equal)
+
+Before the case edited both lines, it edited only the last-beat line. On
+r22's logs the script then failed on the disagreement between the two
+lines ("frame 1's latency disagrees with its first beat line"), not on the
+unequal latency, and the target reported that the check failed for the
+wrong reason.
 
 These cases were run by hand, each with the script exiting 1:
 
@@ -109,9 +102,7 @@ a workload log alone                             ``FAIL: latency_record: no test
 Not run
 -------
 
-The sign-off's logs on the synthesized netlist were not read. The
-gate-level bench was not rebuilt with the new line, so the gate-level starts
-of the latency run are not recorded. The next ``signoff`` run rebuilds that
-bench from ``tb/tdec_tb.sv`` and will print them. Frame time and latency
-under output backpressure are outside these claims and were not tabulated.
-``make signoff``, ``make function`` and CI were not run for this record.
+The sign-off's logs on the synthesized netlist were not read. Frame time
+and latency under output backpressure are outside these claims and were
+not tabulated. The hand-run bad inputs in the table above were run on
+r13's logs and were not repeated on r22's.

@@ -68,6 +68,11 @@ r21   a5277e8  2       route, 1st   not run   not run      not run 0          14
 r21   a5277e8  2       route        +4.9      0.0          -20.8   0          0      not kept not kept
 r21   a5277e8  2       route, ECO   +5.5      0.0          -8.9    0          0      not kept not kept
 r21   a5277e8  2       sign-off     +4.6      0.0          -8.9    0          0      63,787   11,152
+r22   1598954  2       global route -12.1     -66.6        +9.5    0          none   63,789   not kept
+r22   1598954  2       route, 1st   not run   not run      not run 0          14,616 not kept not kept
+r22   1598954  2       route        +8.1      0.0          -13.8   0          0      not kept not kept
+r22   1598954  2       route, ECO   +8.8      0.0          +0.4    0          0      not kept not kept
+r22   1598954  2       sign-off     +6.9      0.0          +0.4    0          0      63,797   11,153
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -84,14 +89,15 @@ and a lower density), ``r19-seq-gate.rst`` (a trial to the clock tree of the seq
 the tree stage run again on two flow changes), ``r20-merged-flow.rst`` (the
 merged flow to global route; its placement row is CI's placement of the
 same commit), ``r21-merged-flow-routed.rst`` (r20 continued through
-detailed routing and sign-off). The latency and
-frame time of every frame, on the RTL and on r13's final netlist, are in
+detailed routing and sign-off), ``r22-clean-checkout-pass.rst`` (``make
+signoff`` from a clean checkout to SIGNOFF PASS). The latency and
+frame time of every frame, on the RTL and on r22's final netlist, are in
 ``latency-record.rst``.
 
 The records "Register fanout" and "Cloned registers" are generated.
 ``make own-fanout`` and ``make own-clones`` write them to ``build/own`` on
 every run, and with the run named (for example ``OWN_RUN=r14``) they renew
-the copies in ``runs/`` as well. The copies there now are from run r13.
+the copies in ``runs/`` as well. The copies there now are from run r22.
 
 Runs r05b and r06 share their synthesis and placement. Run r07 is the
 placement of CI's clean-clone run below, with the loader's ready flop closing
@@ -115,6 +121,12 @@ Run r13 is ``make signoff`` from a clean checkout of commit f2b7120, at 14
 threads; up to global route it repeats r12 exactly. Its route rows are the
 routed layout as the routed ECO extracted it, before and after the ECO, and
 its sign-off row is ``signoff`` on the final layout.
+Run r22 is ``make signoff`` from a clean checkout of commit 1598954, at 14
+threads, on a faster machine than r21's. Its route rows are read in the
+same way; the hold figure of its ECO row is the worst of the ECO's path
+reports at the fast corner, since its summary line is not to be trusted
+(see the record), and its sign-off row is the second ``signoff`` run on
+the final layout, which gave SIGNOFF PASS.
 
 CI
 --

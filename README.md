@@ -12,89 +12,80 @@ The documents are in `doc/`: the specification, the decoding algorithm, the
 interface (ports, registers and their behaviour), the integration notes for
 the chip around the block and the design review table.
 
-![Routed layout of run r21, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
+![Routed layout of run r22, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 8a97c9f,
-and the fixes that the runs called for were made in synthesis and layout,
-with one exception: commit 3fe9795 adds a root clock gate for the sequencer,
-for the idle-power miss that runs r13 and r17 report. The outline is fixed
-with the freeze at a core of 210.114 x 131.490 um and a die of 212.274 x
-133.650 um (`TDEC_CORE_SIZE` in `flow/config.mk`), from run r12's measured
-area at 53% starting utilization and 1.6:1. After freeze, an RTL change
-needs a reason from a report, a review or a failing test.
+The design is signed off: run r22 ended SIGNOFF PASS with 27 checks
+passed, and every own check passes. RTL freeze is declared at commit
+8a97c9f, and the fixes that the runs called for were made in synthesis and
+layout, with one exception: commit 3fe9795 adds a root clock gate for the
+sequencer, for the idle-power miss that runs r13 and r17 report. The
+outline is fixed with the freeze at a core of 210.114 x 131.490 um and a
+die of 212.274 x 133.650 um (`TDEC_CORE_SIZE` in `flow/config.mk`), from
+run r12's measured area at 53% starting utilization and 1.6:1. After
+freeze, an RTL change needs a reason from a report, a review or a failing
+test.
 
-Run r21 is `make signoff NUM_CORES=14` on the flow of commit a5277e8,
-continued from run r20's clock-tree database of the same flow, so it is not
-a run from a clean checkout. Detailed routing reached no violations in
-3 hours 16 minutes (r13: 4 hours 18). `signoff` ended SIGNOFF FAIL with 26
-checks passed. Setup is +4.6 ps at the slow corner. Routing, DRC, LVS, the
-static IR drop (1.47% against 3%), electrical, power, the bench on both
-netlists, coverage and mutants pass. Still open is hold at the fast corner:
-2 of 33,677 endpoints miss by up to 8.9 ps, worst `u_loader/write_data[63]`
-to an SRAM data input. The typical (+11.3 ps) and slow (+28.1 ps) corners
-pass. The two clock misses of r13 are closed: every port register lies
-within 41 ps of the mean at every corner, and the worst register clock-pin
-slew at the typical corner is 39.3 ps against 60 ps. Their pending rows are
-removed. The record check failed only because the cell change of commit
-02764cc moved two recorded figures (cells at synthesis, wire length).
+Run r22 is `make signoff NUM_CORES=14` in a clean checkout of commit
+1598954, with an empty build folder, alone on the machine. The whole
+target took 1 hour 53 minutes, detailed routing 60 minutes (0 violations
+at its seventh iteration). The machine was new and about 3.5 times as fast
+per core as r21's, so most of that gain is the machine's: on r21's machine
+detailed routing took 3 hours 16 minutes.
 
-With the two clock rows and the idle-power row removed from
-`signoff/pending`, a second `signoff` run on the same layout ended SIGNOFF
-OPEN with 27 checks passed: only hold is open, on its pending row. That
-run renewed `runs/signoff.csv` with r21's figures.
+`make signoff` ended SIGNOFF FAIL with 27 checks passed, and its one
+failed item was the hold row of `signoff/pending`, under which nothing
+failed any more. With the row removed, `signoff run signoff/tdec.toml
+--record` on the same layout ended SIGNOFF PASS with 27 checks passed and
+renewed `runs/signoff.csv`. `signoff/pending` is now empty. Setup is
++6.9 ps at the slow corner, and hold +0.4 ps at the fast corner, +11.5 ps
+typical and +29.0 ps slow. Hold at the fast corner passes with almost no
+room: the worst path is `u_counters/last_status[10]` to
+`u_regs/s_axil_rdata[10]`.
 
-The own checks all pass on r21, idle power among them: 14.2% of full load
-at the slow corner and 9.1% at the typical corner, against 15% (r13: 17.5%
-and 13.2%). The sequencer's root gate, BUFx6f SRAM clock buffers and the
-upsized gates of late port registers made the difference.
+What closed hold is the global-route mend of commit cffbe6d, which gives
+the SRAM data, address and control inputs 25 ps of hold room before
+detailed routing. In r21 an SRAM data input missed by 8.9 ps at sign-off.
+A routed ECO that adds hold buffers (`make eco`) costs a first router
+iteration over the whole die with the installed OpenROAD, because its
+router builds every window in that iteration whatever changed; the reading
+of the router's source is in the r22 record.
 
-Every failing check is listed in `signoff/pending` with its figure and
-cause, and each figure names the run that gave it (records in `runs/`).
-`make eco` adds hold buffers on the routed layout and routes only their
-nets. On r21 it added 35 buffers on 70 nets, but its router still visits
-every window of the die and was at 10% of its first iteration after 20
-minutes at 4 threads, so it was stopped and the hold misses stay open.
+The ECO's summary line after its capture-flop trial reports a setup slack
+of about -1.7 ns that its own path reports do not show. The timer's
+incremental worst-slack figures go stale when flop masters are swapped; a
+full timing update gives the true figure. This makes the trial's setup
+guard more cautious, and does not change the layout's timing, which
+sign-off reads afresh.
 
-Detailed routing is still over the 2-hour target, and a full run from a
-clean checkout over six hours. In r21's first router iteration 59% of the
-14,783 violations were the router's open-net markers ("Recheck"), 89% of
-them on M2 and M3, so the first iteration fails mostly by leaving
-connections unmade in the lower layers.
-
-Two flow changes on main have not yet been through a run, so none of the
-figures above comes from them. The global-route hold mend now gives the
-SRAM data, address and control inputs 25 ps of hold room, as it gives the
-input ports, since r21's worst hold miss held at -1.6 ps on the global
-routes. `make signoff` now runs the own checks beside `signoff` instead of
-after it.
+Every figure below names the run that gave it (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, routed | setup and hold not negative | setup +5.5 ps, hold -8.9 ps on 17 endpoints (fast corner) | r21, flow's extraction after the routed ECO |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open slack (hold at the fast corner, on its pending row) | r21, second `signoff` run on the final layout, `runs/signoff.csv` |
-| sign-off timing | every mode and corner | setup +4.6 ps (SS); hold -8.9 ps (FF, 2 endpoints), +11.3 ps (TT), +28.1 ps (SS) | r21, `signoff` |
-| port registers | within 50 ps of their mean at every corner | 40.9 ps (SS), 32.9 ps (TT), 25.5 ps (FF) | r21, `signoff` |
-| register clock-pin slew | at most 60 ps at the typical corner | 39.3 ps | r21, `signoff` |
-| detailed route | no violations | 0, in 3 hours 16 minutes at 14 threads | r21 |
-| global route | no overflow | 0 overflow | r13, r21 |
-| frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, commit 04c5b4d |
-| latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, commit 04c5b4d |
-| cells | about 48,000 placed | 59,031 at synthesis, 63,787 placed in the final layout with the tree and repair buffers | r21, `signoff` |
+| core clock, routed | setup and hold not negative | setup +8.8 ps, hold +0.4 ps (fast corner) | r22, path reports of the routed ECO on the flow's extraction |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r22, second `signoff` run on the final layout, `runs/signoff.csv` |
+| sign-off timing | every mode and corner | setup +6.9 ps (SS); hold +0.4 ps (FF), +11.5 ps (TT), +29.0 ps (SS) | r22, `signoff` |
+| port registers | within 50 ps of their mean at every corner | 40.7 ps (SS), 32.8 ps (TT), 25.4 ps (FF) | r22, `signoff` |
+| register clock-pin slew | at most 60 ps at the typical corner | 39.2 ps | r22, `signoff` |
+| detailed route | no violations | 0, in 60 minutes at 14 threads | r22 |
+| global route | no overflow | 0 overflow | r22 |
+| frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, every frame on the RTL and r22's final netlist (`runs/latency-record.rst`) |
+| latency, decoder free | 23,200 cycles at two windows | 21,498 cycles, equal for every frame | bench `test=workload` and `test=latency`, every frame on the RTL and r22's final netlist (`runs/latency-record.rst`) |
+| cells | about 48,000 placed | 59,031 at synthesis, 63,797 placed in the final layout with the tree and repair buffers | r22, `signoff` |
 | outline | about 1.6:1, 53% starting utilization | 210.114 x 131.490 um core, 212.274 x 133.650 um die, 52.9% at the floorplan, fixed at RTL freeze | r12 |
-| SLVT share | at most 35% of cells | 2.8% of 63,787 cells | `make own-slvt` on r21's final layout |
-| bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r21 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants` in `make ci` on a clean clone of commit eca0c57 |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff` on r21 |
-| clock tree | skew and insertion reported | clk skew 144 ps slow (insertion 508 to 653 ps), 108 ps fast (293 to 401 ps); axil_clk 12 ps and 7 ps | `make own-clock-tree` on r21's final layout |
-| idle power | at most 15% of full load | 9.1% typical, 14.2% slow (r13: 13.2% and 17.5%) | `make own-power` on r21's final layout |
-| starting utilization | 53% | 53.35% | `make own-utilization` on r21's floorplan |
-| scan chains | 16, chain 15 on `axil_clk` only | 16 chains of up to 1,078 flops shift correctly | `make own-scan` on r21's final layout |
+| SLVT share | at most 35% of cells | 2.9% of 63,797 cells | `make own-slvt` on r22's final layout |
+| bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r22 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff` on r22 |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff` on r22 |
+| clock tree | skew and insertion reported | clk skew 144 ps slow (insertion 508 to 653 ps), 108 ps fast (293 to 401 ps); axil_clk 12 ps and 7 ps | `make own-clock-tree` on r22's final layout |
+| idle power | at most 15% of full load | 9.1% typical, 14.2% slow (r13: 13.2% and 17.5%) | `make own-power` on r22's final layout |
+| starting utilization | 53% | 53.35% | `make own-utilization` on r22's floorplan |
+| scan chains | 16, chain 15 on `axil_clk` only | 16 chains of up to 1,078 flops shift correctly | `make own-scan` on r22's final layout |
 | sequencer clock gate | no sequencer register changes at an edge with its gate closed | proven by induction at two and four windows, 71 register bits | `make own-seq-gate` on the RTL of commit 3fe9795 |
-| reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r21's synthesis |
-| register fanout | at most 32 loads in the routed netlist | 17 (largest broadcast 2,161 sinks through 61 buffers, worst setup slack through a broadcast +10.3 ps) | `make own-fanout` on r21's final layout; the record "Register fanout, r13" is r13's |
-| cloned registers | each recorded with its timing | none (at placement the worst fanout was 18 and the worst slack through a broadcast +96.2 ps) | `make own-clones` on r13's placed and final layouts, record "Cloned registers, r13" |
+| reset | no control output unknown after reset | 26 of 26 known | `make own-reset` on r22's synthesis |
+| register fanout | at most 32 loads in the routed netlist | 17 (largest broadcast 2,161 sinks through 61 buffers, worst setup slack through a broadcast +12.0 ps) | `make own-fanout OWN_RUN=r22` on r22's final layout, record "Register fanout, r22" |
+| cloned registers | each recorded with its timing | none (at placement the worst fanout was 17 and the worst slack through a broadcast +127.6 ps) | `make own-clones OWN_RUN=r22` on r22's placed and final layouts, record "Cloned registers, r22" |
 
 The specification's limits file carries the two-window bounds of 23,000 and
 23,200 cycles, and the outline fixed at RTL freeze as a goal on the die
