@@ -8,6 +8,15 @@ column names the test or run in this repository that covers the finding.
 Findings 9 and 10 came from a second review of the plan and the
 requirements, made while the design was being built.
 
+The runs that last covered them: run r22 (``make signoff`` from a clean
+checkout of commit 1598954, SIGNOFF PASS) passed every bench run named
+below on the RTL and, from four start states, on the synthesized and
+routed netlists, ``make own-reset`` on its synthesized netlist, and the
+IR-drop check at 1.47%. The model tests (``model/test_model.py``, 13
+passed) ran in ``.ci/run`` on a clean clone of commit ea1fa9a, the same
+design. The SISO unit tests (``tests/unit/run.sh``) are in neither and were
+not run for r22.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 26 8 28 34
@@ -104,7 +113,8 @@ requirements, made while the design was being built.
        read 4.37% on VSS and 3.48% on VDD at the SRAM supply pins, over the
        3% limit. With M7 straps at half the pitch and M8 and M9 straps
        2.0 um wide on a 5.4 um pitch, run r11 read 1.51% (10.6 mV) and run
-       r13, from a clean checkout, 1.48% (10.35 mV), within the limit.
+       r13, from a clean checkout, 1.48% (10.35 mV), and run r22 1.47%
+       (10.3 mV), within the limit.
    * - 9
      - ``s_axis_tready`` and the AXI4-Lite readies come from flops, so they
        are still high in the first cycle of a core reset. A beat offered then

@@ -3,16 +3,16 @@ Integration notes
 
 These notes tell you what the chip around ``tdec`` must provide and what it
 can rely on. The ports and their behaviour are defined in the chapter
-"Interface". The block is not signed off yet; the README lists what has been
-run.
+"Interface". The block is signed off: run r22 ended SIGNOFF PASS, and the
+README lists what was run.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block to ``build/views``, and
 ``make signoff`` builds them from a clean checkout. The views described here
-are those of run r13 (``make signoff`` from a clean checkout of commit
-f2b7120).
+are those of run r22 (``make signoff`` from a clean checkout of commit
+1598954).
 
 ======================== ==============================================================
 file                     contents
@@ -76,8 +76,8 @@ two pins comes straight out of the budget of every path between the
 register block and the core.
 
 Both clocks enter on the south edge (``clk``) and the north edge
-(``axil_clk``). In r13's slow model the ``clk`` pin loads your tree with
-9.5 fF and ``axil_clk`` with 1.0 fF. In scan shift both clocks run at
+(``axil_clk``). In r22's slow model the ``clk`` pin loads your tree with
+6.8 fF and ``axil_clk`` with 0.9 fF. In scan shift both clocks run at
 100 MHz.
 
 The port budgets count from the mean clock arrival at the block's registers,
@@ -92,12 +92,12 @@ the block was timed with their edges aligned at the pins.
 clock    latency in the model,   latency in the model,   mean arrival, mean arrival, mean arrival,
          slow                    fast                    slow          typical       fast
 ======== ======================= ======================= ============= ============= =============
-clk      372.0 to 534.6 ps       220.7 to 317.3 ps       490.3 ps      352.0 ps      274.5 ps
-axil_clk 543.7 to 556.2 ps       316.1 to 322.5 ps       556.9 ps      410.3 ps      322.4 ps
+clk      383.1 to 558.7 ps       219.2 to 318.0 ps       483.1 ps      348.1 ps      271.3 ps
+axil_clk 520.4 to 545.3 ps       302.4 to 315.6 ps       540.9 ps      398.0 ps      312.7 ps
 ======== ======================= ======================= ============= ============= =============
 
-The latencies are for the rising edge, read back from r13's views by ``make
-views-check``. The mean arrivals are sign-off's figures for r13.
+The latencies are for the rising edge, read back from r22's views by ``make
+views-check``. The mean arrivals are sign-off's figures for r22.
 
 Time the block with propagated clocks. With ideal clocks OpenSTA takes the
 block's internal latency out of its arcs. In a session that loaded both of
@@ -129,51 +129,67 @@ The timing models carry setup and hold arcs at the inputs and a
 clock-to-output arc at the outputs, all counted from the clock edge at the
 block's pin with the block's clock tree inside them. They leave out the
 block's on-chip variation derates (5%, 10% on the SRAMs) and its clock
-uncertainty (30 ps for setup, 8 ps for hold), so apply your own. The tables
-below compare the worst arc of each port group with the budget. The margin
-is the room left once the budget is counted from the mean arrival M of the
-port's clock, for a clock period T and a budget B.
+uncertainty (30 ps for setup, 8 ps for hold), so apply your own.
 
-=============== ===============================
-margin          formula
-=============== ===============================
-input setup     T - setup - (M + B)
-input hold      M - hold
-output          T + M - B - clock-to-output
-=============== ===============================
+The tables below are ``make views-check`` on r22's views, one corner a
+session. Each line gives the worst arc of a port group at the block's pins,
+and its slack against the budget when the outside register is clocked
+anywhere within the block's latency range (the first table of section
+"Clocks"), which is harsher than counting from the mean arrival. No derate
+or uncertainty is applied. For the outputs, the hold slack takes the
+clock-to-output arc as the earliest change too.
 
-Each cell gives the arc in ps with its margin in parentheses. Every margin is
-positive at both corners.
+=============== ====== ======== ====== ========================= ===========================
+slow corner     kind   clock    budget worst arc, ps             slack, ps
+=============== ====== ======== ====== ========================= ===========================
+LLR stream      input  clk      450    setup -53.4, hold 277.1   setup 10.8, hold 113.8
+LLR stream      output clk      450    clock-to-output 825.5     setup 107.6, hold 218.2
+decoded stream  input  clk      400    setup 2.1, hold 317.5     setup 36.7, hold 68.1
+decoded stream  output clk      400    clock-to-output 878.6     setup 104.5, hold 47.3
+status          output clk      500    clock-to-output 850.8     setup 32.2, hold 271.4
+core reset      input  clk      500    setup -168.2, hold 359.3  setup 76.0, hold 46.6
+AXI4-Lite       input  axil_clk 1,100  setup 219.8, hold 388.2   setup 105.1, hold 166.0
+AXI4-Lite       output axil_clk 1,100  clock-to-output 831.1     setup 197.4, hold 110.0
+AXI4-Lite reset input  axil_clk 500    setup -203.7, hold 375.0  setup 197.4, hold 110.0
+scan enable     input  clk      500    setup 1,043.4, hold 318.3 held low in functional mode
+scan            input  clk      500    setup -100.9, hold 338.9  setup 39.6, hold 50.1
+scan            output clk      500    clock-to-output 685.7     setup 197.4, hold 39.4
+scan chain 15   input  axil_clk 500    setup -201.5, hold 287.7  setup 1,153.5, hold 235.7
+scan chain 15   output axil_clk 500    clock-to-output 748.2     setup 1,272.2, hold 193.1
+=============== ====== ======== ====== ========================= ===========================
 
-========================== ============ ====== ================= ============= ================ =============
-inputs                     clock        budget setup, slow       hold, slow    setup, fast      hold, fast
-========================== ============ ====== ================= ============= ================ =============
-``s_axis_*``               ``clk``      450    -41.7 (101.4)     331.1 (159.2) -50.3 (325.8)    209.4 (65.1)
-``m_axis_tready``          ``clk``      400    11.6 (98.1)       335.4 (154.9) -11.0 (336.5)    198.5 (76.0)
-``rst_n``                  ``clk``      500    -119.4 (129.1)    377.2 (113.1) -105.0 (330.5)   229.5 (45.0)
-``s_axil_*``               ``axil_clk`` 1,100  85.4 (257.7)      430.2 (126.7) -2.3 (579.9)     254.6 (67.8)
-``axil_rst_n``             ``axil_clk`` 500    -114.6 (1,057.7)  435.8 (121.1) -110.2 (1,287.8) 256.8 (65.6)
-``scan_in[0]`` to ``[14]`` ``clk``      500    -130.6 (140.3)    358.4 (131.9) -122.0 (347.5)   212.1 (62.4)
-``scan_in[15]``            ``axil_clk`` 500    -311.0 (1,254.1)  366.9 (190.0) -192.2 (1,369.8) 219.9 (102.5)
-``scan_en``, scan shift    ``clk``      4,000  1,064.5 (4,445.2) 321.0 (169.3) 534.5 (5,191.0)  185.8 (88.7)
-========================== ============ ====== ================= ============= ================ =============
+=============== ====== ======== ====== ======================== ===========================
+fast corner     kind   clock    budget worst arc, ps            slack, ps
+=============== ====== ======== ====== ======================== ===========================
+LLR stream      input  clk      450    setup -43.0, hold 173.3  setup 258.2, hold 48.6
+LLR stream      output clk      450    clock-to-output 418.1    setup 351.1, hold 95.9
+decoded stream  input  clk      400    setup -10.7, hold 180.9  setup 291.4, hold 39.6
+decoded stream  output clk      400    clock-to-output 481.6    setup 337.7, hold 13.0
+status          output clk      500    clock-to-output 465.1    setup 254.1, hold 128.6
+core reset      input  clk      500    setup -115.0, hold 214.7 setup 287.1, hold 13.8
+AXI4-Lite       input  axil_clk 1,100  setup 39.1, hold 234.6   setup 530.8, hold 82.1
+AXI4-Lite       output axil_clk 1,100  clock-to-output 446.3    setup 303.4, hold 52.8
+AXI4-Lite reset input  axil_clk 500    setup -148.7, hold 229.8 setup 303.4, hold 52.8
+scan enable     input  clk      500    setup 578.6, hold 180.7  held low in functional mode
+scan            input  clk      500    setup -97.1, hold 203.9  setup 277.7, hold 18.0
+scan            output clk      500    clock-to-output 362.9    setup 356.4, hold 10.9
+scan chain 15   input  axil_clk 500    setup -148.9, hold 185.5 setup 1,331.8, hold 118.4
+scan chain 15   output axil_clk 500    clock-to-output 415.5    setup 1,387.0, hold 97.3
+=============== ====== ======== ====== ======================== ===========================
 
-=========================== ============ ====== ===== ===================== =====================
-outputs                     clock        budget load  clock-to-output, slow clock-to-output, fast
-=========================== ============ ====== ===== ===================== =====================
-``s_axis_tready``           ``clk``      450    4 fF  771.5 (268.8)         405.3 (419.2)
-``m_axis_*``                ``clk``      400    4 fF  814.8 (275.5)         459.3 (415.2)
-``stat_*``                  ``clk``      500    4 fF  845.4 (144.9)         479.9 (294.6)
-``s_axil_*``                ``axil_clk`` 1,100  10 fF 799.2 (657.7)         437.4 (785.0)
-``scan_out[0]`` to ``[14]`` ``clk``      500    4 fF  698.8 (291.5)         401.9 (372.6)
-``scan_out[15]``            ``axil_clk`` 500    4 fF  770.9 (1,286.0)       430.0 (1,392.4)
-=========================== ============ ====== ===== ===================== =====================
+The LLR stream is ``s_axis_*`` with its ready output, the decoded stream
+``m_axis_*`` with its ready input, and the status ``stat_busy`` and
+``stat_frame_start``. Every slack is positive at both corners. The smallest
+are the setup of the LLR stream inputs at the slow corner (10.8 ps) and the
+hold of the scan outputs (10.9 ps), the decoded stream outputs (13.0 ps) and
+``rst_n`` (13.8 ps) at the fast corner.
 
-The arcs are r13's views as ``make views-check`` reads them back, and the
-mean arrivals are sign-off's figures for r13 (section "Clocks"). No port path
-in r13's netlist runs through an SRAM, so the port arcs do not rest on the
-SRAM's typical-only model. This was found with a one-off OpenSTA search from
-every input and to every output, which ``make views-check`` does not repeat.
+Run r13's record of these views also gave each port group's margin from
+the mean arrival; that reading was not repeated for r22. A one-off OpenSTA
+search on r13's netlist found no port path through an SRAM, so the port
+arcs did not rest on the SRAM's typical-only model there. It was not
+repeated on r22's netlist, which comes from the same RTL and synthesis
+settings.
 
 These ports have no arcs, because they are constant or unread (Interface,
 sections "Decoded stream" and "Registers"): ``m_axis_tuser[15:14]``,
@@ -204,11 +220,11 @@ resets"). Every unit clock gate opens while the core logic is in reset, so
 the reset reaches every flop. No flop has an asynchronous reset.
 
 ``rst_n`` is also sampled by ``axil_clk`` registers, so the models carry its
-setup and hold against both clocks. Its hold at the fast corner is the
-smallest margin of any port, 45.0 ps before derates and uncertainty, and the
-block's own sign-off of r13 misses hold on it by 6.0 ps at the fast corner.
-Drive ``rst_n`` from a register with some delay after it, and check its hold
-with your derates and uncertainty.
+setup and hold against both clocks. Its hold at the fast corner has 13.8 ps
+in the bound of ``make views-check`` before derates and uncertainty (r13's
+sign-off missed hold on it by 6.0 ps; r22's passes). Drive ``rst_n`` from a
+register with some delay after it, and check its hold with your derates and
+uncertainty.
 
 ``axil_rst_n`` reaches ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` through logic
@@ -221,8 +237,8 @@ Test
 
 There are 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
 hold ``clk`` registers and chain 15 holds the ``axil_clk`` registers of the
-register block only. In r13, chains 0 to 13 have 1,077 flops, chain 14 has
-1,078 and chain 15 has 37. ``scan_en`` high selects shift and opens every
+register block only. In r22, chains 4, 9 and 14 have 1,078 flops, the other
+twelve ``clk`` chains 1,077, and chain 15 has 37. ``scan_en`` high selects shift and opens every
 clock gate through its test enable. Every scan flop has only an inverting
 output, so each stage of a chain inverts its data. Hold ``scan_en`` low in
 functional mode.
@@ -249,13 +265,13 @@ block, the drop will be larger than the figures below.
 
 The block's share of the IR-drop budget is 3% of the supply on each rail,
 counted from the bumps, and the drop in your own grid and bumps comes on top
-of it. Sign-off of r13 reads 1.48% (10.35 mV) on VSS at ``u_mem_i2m_even`` and
-1.48% on VDD at ``u_mem_m2o_even``, both at SRAM supply pins. The block
+of it. Sign-off of r22 reads 1.47% (10.3 mV) on VSS and on VDD, both at the
+supply pins of ``u_mem_i2m_even``. The block
 therefore meets its share.
 
 The power and IR-drop figures are estimates, because the SRAMs have only the
-typical fakeram model. Sign-off's power of r13 is 67.3 mW on the workload
-bench at the typical corner. 58.3 mW of it is in the SRAM macros, from that
+typical fakeram model. Sign-off's power of r22 is 67.4 mW on the workload
+bench at the typical corner. 58.5 mW of it is in the SRAM macros, from that
 model with 3 mW added to each macro, and the IR drop is computed at this
 power.
 
@@ -289,14 +305,13 @@ anywhere within the block's latency range, and prints a path of each stream.
 This bound is harsher than the specification's mean arrival, and it uses no
 derates or uncertainty. The slacks are printed, not judged.
 
-On r13's views both corners pass::
+On r22's views both corners pass::
 
     PASS: views_check slow: tdec 212.274 x 133.650 um, 255 signal pins and 2 supply pins, 314 port arcs, clocks axil_clk and clk
     PASS: views_check fast: tdec 212.274 x 133.650 um, 255 signal pins and 2 supply pins, 314 port arcs, clocks axil_clk and clk
 
-Every slack within the latency range is positive. The smallest are the
-setup of ``stat_*`` at the slow corner (26.6 ps) and the hold of ``rst_n``
-at the fast corner (2.0 ps).
+Every slack within the latency range is positive; the tables of section
+"Port timing" list them.
 
 ``make views-check-fails`` runs the check on a copy of the abstract without
 the pin ``m_axis_tvalid`` and on a copy of the fast model without that pin's

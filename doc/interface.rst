@@ -133,7 +133,7 @@ including frames with framing errors. A frame that arrives while another is
 being decoded waits for it, so its latency from the last beat is longer.
 Under back-to-back input the time from the edge that samples
 ``stat_frame_start`` high to the edge that accepts the frame's first output
-beat is the same for every frame (21,495 cycles in r13).
+beat is the same for every frame (21,495 cycles in r13 and r22).
 
 ``stat_frame_start`` is high for one cycle. It rises at the second edge
 after the one that accepts the frame's last stored beat if the decoder is

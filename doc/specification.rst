@@ -4,7 +4,7 @@ Erodium-TDEC specification
 Erodium-TDEC decodes a three-stage serially concatenated turbo code on
 1,024-bit frames for a deep-space telemetry ground receiver. You receive it as
 one hard macro, ``tdec``, on ASAP7 at 1.0 GHz, with ten SRAM macros and
-68,198 placed cells, not counting taps and fillers (run r13). The receiver
+63,797 placed cells, not counting taps and fillers (run r22). The receiver
 carries four of these decoders, one per downlink channel.
 
 The code and its arithmetic are defined in the chapter "Decoding algorithm",
@@ -157,7 +157,12 @@ synthesis, four windows         78,960     r01, commit 4448dc9
 synthesis, two windows          63,401     r01, commit b8cebb1
 synthesis, frozen RTL           63,939     r13
 final layout                    68,198     r13
+synthesis, frozen RTL           59,031     r22, commit 1598954
+final layout                    63,797     r22, commit 1598954
 =============================== ========== =====================
+
+Between r13 and r22 the AND-OR cells of five inputs and more were left out
+of synthesis (commit 02764cc), and the sequencer got its root clock gate.
 
 The count of the final layout includes the clock tree, the repair buffers
 and the clock gates, and leaves out the 4,247 tap cells and the fillers. The
@@ -186,15 +191,15 @@ item                                               cycles     source
 ================================================== ========== ==========
 steps, iterations 1 to 5 (512 + 512 + 256 + 512)   17,920     derived
 steps, iteration 6 (512 + 512 + 256)               2,560      derived
-pass overhead, 23 passes (about 44 each)           1,014      r13
-frame time, measured                               21,494     r13
+pass overhead, 23 passes (about 44 each)           1,014      r22
+frame time, measured                               21,494     r22
 frame time, limit                                  23,000
-latency, measured                                  21,498     r13
+latency, measured                                  21,498     r22
 latency, limit                                     23,200
 ================================================== ========== ==========
 
 The measured figures are those of ``signoff``'s bench run ``test=workload``
-in r13, and r09 and r11 read the same. The pass overhead is the measured
+in r22, and r09, r11 and r13 read the same. The pass overhead is the measured
 frame time less the step cycles. This leaves 1,506 cycles (6.5%) below the
 frame-time limit and 1,702 cycles (7.3%) below the latency limit. At 1.0 GHz
 the measured frame time carries 47.6 Mbit/s of decoded data per decoder, and
@@ -263,9 +268,9 @@ item                                        value          run
 setup uncertainty                           30 ps
 setup time of a scan flop (SDFHx1, LVT)     about 29 ps    r02
 left for launch, logic and local skew       about 941 ps
-worst setup slack, slow corner              +10.4 ps       r13
-clock insertion, slow corner                539 to 690 ps  r13
-``clk`` skew, slow and fast corner          151, 124 ps    r13
+worst setup slack, slow corner              +6.9 ps        r22
+clock insertion, slow corner                508 to 653 ps  r22
+``clk`` skew, slow and fast corner          144, 108 ps    r22
 =========================================== ============== =====
 
 Paths between the register block and the core get one ``clk`` period,
@@ -276,7 +281,9 @@ sign-off requires every port register to be clocked within 50 ps of that
 mean. An LLR input arrives 450 ps after the mean, so it has about
 1,000 - 450 - 50 - 30 - 29 = 441 ps for its buffer and logic to the earliest
 port register. In r13, 7 of the 275 port registers were more than 50 ps from
-their mean, the worst ``reset_delay[0]`` at 58.6 ps.
+their mean, the worst ``reset_delay[0]`` at 58.6 ps. In r22 none of the
+258 is more than 40.7 ps from it at any corner (``u_loader/beat[1]``, slow
+corner).
 
 The AXI4-Lite ports have 1,100 ps outside the block in each direction, which
 together exceed the 2,000 ps ``axil_clk`` period. No path may therefore run
@@ -294,8 +301,10 @@ SRAM inputs (compared in r10). Timing of the chip as a whole also reads hold
 inside the block a few ps worse than the block alone.
 
 The repair stops at 1% of the instances, so not every endpoint reaches the
-margin. The routed ECO then slows hold paths by threshold swaps, since hold
-buffers on the routed layout need a new detailed route of the whole block
+margin. Delay cells then mend what is left, and give the input ports and the
+SRAM data, address and control inputs 25 ps of hold room for extraction.
+The routed ECO then slows hold paths by threshold swaps, since hold buffers
+on the routed layout need a first router iteration over the whole block
 (``make eco``).
 
 =========================================== ========================= =====
@@ -305,12 +314,18 @@ global route, estimate                      +11.7 ps                  r13
 routed and extracted, before the ECO        -14.0 ps, 34 endpoints    r13
 after the routed ECO                        -7.5 ps, 1 endpoint       r13
 sign-off                                    -6.0 ps, 1 endpoint       r13
+global route, estimate                      +9.5 ps                   r22
+routed and extracted, before the ECO        -13.8 ps, 40 endpoints    r22
+after the routed ECO                        +0.4 ps                   r22
+sign-off                                    +0.4 ps                   r22
 =========================================== ========================= =====
 
-The endpoint left is ``rst_n`` to ``reset_delay[0]``, whose clock arrives
-58.6 ps after the mean of the port registers, which shortens the hold window
-of its input. The typical (+1.7 ps) and slow (+19.7 ps) corners pass. No
-``make eco`` has run on r13.
+In r13 the endpoint left was ``rst_n`` to ``reset_delay[0]``, whose clock
+arrived 58.6 ps after the mean of the port registers. In r22 every corner
+passes: the worst path at the fast corner is ``u_counters/last_status[10]``
+to ``u_regs/s_axil_rdata[10]`` at +0.4 ps, and the typical (+11.5 ps) and
+slow (+29.0 ps) corners have more room. The fast corner is left with almost
+no margin. No ``make eco`` has run on r22.
 
 Modes and test
 --------------
@@ -319,8 +334,8 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz. Every flop is a scan flop. There are 16 scan chains:
 chains 0 to 14 hold ``clk`` registers and chain 15 holds only the register
 block's ``axil_clk`` registers, so no chain mixes clocks. Clock-gate test
-enables are driven by ``scan_en``. In r13 the 16,156 ``clk`` flops make 14
-chains of 1,077 and one of 1,078, and chain 15 has 37 flops.
+enables are driven by ``scan_en``. In r22 the 16,158 ``clk`` flops make 12
+chains of 1,077 and three of 1,078, and chain 15 has 37 flops.
 
 Clock gating
 ------------
@@ -488,9 +503,10 @@ run      grid                                         worst static drop
 r09      M7 at 21.6 um, M8 and M9 1.6 um on 10.8 um   4.37% VSS, 3.48% VDD
 r11      as in the table above                        1.51% (10.6 mV)
 r13      as in the table above                        1.48% (10.35 mV)
+r22      as in the table above                        1.47% (10.3 mV)
 ======== ============================================ ===========================
 
 In r09 about 12 mV of the drop lay across M9 and M8 and about 8 mV along the
 M6 straps between an SRAM and the nearest M7 strap. The wider upper straps
-and the halved M7 pitch address those two parts. r13 leaves 10.65 mV of the
+and the halved M7 pitch address those two parts. r22 leaves 10.7 mV of the
 budget.
