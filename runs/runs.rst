@@ -73,6 +73,7 @@ r22   1598954  2       route, 1st   not run   not run      not run 0          14
 r22   1598954  2       route        +8.1      0.0          -13.8   0          0      not kept not kept
 r22   1598954  2       route, ECO   +8.8      0.0          +0.4    0          0      not kept not kept
 r22   1598954  2       sign-off     +6.9      0.0          +0.4    0          0      63,797   11,153
+r23   5487577  2       sign-off     +6.9      0.0          +0.4    0          0      63,797   11,153
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -90,7 +91,8 @@ the tree stage run again on two flow changes), ``r20-merged-flow.rst`` (the
 merged flow to global route; its placement row is CI's placement of the
 same commit), ``r21-merged-flow-routed.rst`` (r20 continued through
 detailed routing and sign-off), ``r22-clean-checkout-pass.rst`` (``make
-signoff`` from a clean checkout to SIGNOFF PASS). The latency and
+signoff`` from a clean checkout to SIGNOFF PASS), ``r23-release.rst`` (the
+release run of release 1.0). The latency and
 frame time of every frame, on the RTL and on r22's final netlist, are in
 ``latency-record.rst``.
 

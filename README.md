@@ -91,6 +91,33 @@ The specification's limits file carries the two-window bounds of 23,000 and
 23,200 cycles, and the outline fixed at RTL freeze as a goal on the die
 area (at most 28,371 um2, 212.274 x 133.650 um).
 
+## Release 1.0
+
+Release 1.0 is commit 5487577, tagged `v1.0`. Its release run r23 is
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--release` in a clean checkout of
+that commit: SIGNOFF PASS with 29 checks passed and the release bars on,
+lock and record among them, and every own check passing. Its figures are
+run r22's to the last digit, so the table above is the release's
+(`runs/r23-release.rst`).
+
+- Signed off: the whole `signoff` of `tdec` (function, bench on both
+  netlists, coverage, mutants, equivalence, timing in both modes at three
+  corners, clocks, electrical, power, IR drop, placement, routing, DRC,
+  LVS, constraints, goals and record) and the own checks.
+- Open: nothing; `signoff/pending` is empty. Hold at the fast corner
+  passes with 0.4 ps of room, and the SRAM timing and power models are
+  typical only, so paths through the SRAMs and the power and IR figures are
+  estimates (doc/integration.rst).
+- Not run for the release: the SISO unit tests (`make unit`) and
+  `make views-check` on r23's views; both ran on earlier builds, the views
+  check on r22's views of the same layout.
+
+To rebuild every view, check out `v1.0`, make `build/` a link to a folder
+with space, and run `make signoff NUM_CORES=14` (about two hours at 14
+threads on the machine of r22 and r23). It writes the GDS, LEF, Liberty at
+the slow and fast corners, netlist, SPEF and the SDC of each mode to
+`build/views`, and `make views-check` reads them back as a macro.
+
 ## Running
 
 You need OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
