@@ -108,9 +108,9 @@ run r22's to the last digit, so the table above is the release's
   passes with 0.4 ps of room, and the SRAM timing and power models are
   typical only, so paths through the SRAMs and the power and IR figures are
   estimates (doc/integration.rst).
-- Not run for the release: the SISO unit tests (`make unit`) and
-  `make views-check` on r23's views; both ran on earlier builds, the views
-  check on r22's views of the same layout.
+- Not run for the release: the SISO unit tests (`make unit`), and
+  `make views-check` on r23's views; the views check passed on r22's views
+  of the same layout.
 
 To rebuild every view, check out `v1.0`, make `build/` a link to a folder
 with space, and run `make signoff NUM_CORES=14` (about two hours at 14
