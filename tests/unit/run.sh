@@ -84,6 +84,7 @@ for windows in 4 2; do
     name=${array}_w$windows
     echo "building $bench with $windows windows"
     rm -f "$build/obj/$name/$bench"
+    mkdir -p "$build/obj"
     verilator --binary --timing --timescale 1ns/10ps -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
       --top-module "$bench" -GWINDOWS=$windows -Mdir "$build/obj/$name" -o "$bench" -Itests/unit \
       tests/unit/tdec_unit_trace.sv "tests/unit/$bench.sv" \
