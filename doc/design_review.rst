@@ -6,7 +6,9 @@ and read only the requirements and the plan. Each finding below was shown
 with a failing case, and each fix is part of the specification. The last
 column names the test or run in this repository that covers the finding.
 Findings 9 and 10 came from a second review of the plan and the
-requirements, made while the design was being built.
+requirements, made while the design was being built. Findings 18 to 20 came
+from a review of the delay-cell chains, the buffer sizing and the slew guard
+of the flow after run r25, on the trial trees of that change.
 
 The runs that last covered them: run r22 (``make signoff`` from a clean
 checkout of commit 1598954, SIGNOFF PASS) passed every bench run named
@@ -253,6 +255,44 @@ gating"), went through the same review before it entered the RTL.
        enables are reset on the same edges. The specification says so.
      - Specification, section "Clock gating". A simulation of the gate chain
        alone showed the single edge.
+   * - 18
+     - Delay cells in the clock chains come out shorter than planned when a
+       buffer drives them. In trial t24, planned at 75 ps, eight of twelve
+       HB4xp67 cells took 58.5 to 65.9 ps at the slow corner. One shortfall
+       of up to 16.5 ps is under the three-quarter-stage threshold, so the
+       next round adds nothing, and 597 ``u_middle`` sinks arrived 26 ps
+       before the rest of the array (skew 72 ps against 65 ps in t20).
+     - medium
+     - No change. Counting the delay cells at 62 ps, with a BUFx4 ahead of
+       the first one (finding 19), put the counters' registers at 482 ps
+       against 469 ps and cost 0.041 mW more at full load (trial t25), so
+       they stay counted at 75 ps. The short chains cost skew, which the
+       hold repair at global route covers.
+     - r25 trials t24 and t25, ``make own-clock-tree`` and ``make
+       own-power`` on their trees; t24's global route (hold +4.0 ps, 187
+       buffers).
+   * - 19
+     - The first delay cell behind a root gate takes the gate's long wire
+       and its slew. In t24, behind ``u_cg_inner``, it saw 130 ps of input
+       slew and took 91.6 ps, 16.6 ps over plan. The cell's delay rises with
+       input slew about 1.5 times as fast as a BUFx4's, and a chain built
+       long cannot be taken back.
+     - low
+     - No change, for the reason of finding 18. No sink was late in t24:
+       the 435 sinks behind that cell arrived at 428.3 to 441.5 ps.
+     - r25 trials t24 and t25.
+   * - 20
+     - The routed ECO's slew guard could undo hold and setup fixes. It took
+       back cells slowed for hold and capture flops, with no hold check
+       after it, and it put back the first master of a cell that had been
+       lowered again for setup. In r25 the ECO took fast-corner hold from
+       -7.7 to +0.4 ps, so one undone hold fix could fail sign-off.
+     - high
+     - The guard takes back only the raises of the setup passes, right after
+       them and before any cell is lowered or slowed. The hold rounds leave
+       drivers whose pins are above 225 ps of slew alone, and a capture
+       flop keeps a flavor only while its pins stay under the guard.
+     - r25 trial e2, the routed ECO on r25's detailed route.
 
 The RTL change of the SRAM gates also cost one mutant its catch. With the macros clocked only
 for an access, read data holds after a cycle without chip enable instead of

@@ -323,6 +323,12 @@ The routed ECO then slows hold paths by threshold swaps, since hold buffers
 on the routed layout need a first router iteration over the whole block
 (``make eco``).
 
+Slew is repaired at global route to 85% of the 320 ps limit, because the
+calibrated estimate read a loader net at 300 ps that extraction put at
+344 ps (r25). The routed ECO takes back every threshold raise whose cell then
+drives a pin above 300 ps, since a raised driver of a long net added about a
+third to its slew in r25.
+
 =========================================== ========================= =====
 stage                                       hold WNS, fast corner     run
 =========================================== ========================= =====
@@ -335,6 +341,10 @@ routed and extracted, before the ECO        -13.8 ps, 40 endpoints    r22
 after the routed ECO                        +0.4 ps                   r22
 sign-off                                    +0.4 ps                   r22
 global route, calibrated estimate           +4.2 ps                   r24 t12
+global route, calibrated estimate           +4.0 ps                   r25
+routed and extracted, before the ECO        -7.7 ps, 4 endpoints      r25
+after the routed ECO                        +0.4 ps                   r25
+sign-off                                    +5.6 ps                   r25
 =========================================== ========================= =====
 
 In r13 the endpoint left was ``rst_n`` to ``reset_delay[0]``, whose clock
@@ -342,7 +352,10 @@ arrived 58.6 ps after the mean of the port registers. In r22 every corner
 passes: the worst path at the fast corner is ``u_counters/last_status[10]``
 to ``u_regs/s_axil_rdata[10]`` at +0.4 ps, and the typical (+11.5 ps) and
 slow (+29.0 ps) corners have more room. The fast corner is left with almost
-no margin. No ``make eco`` has run on r22.
+no margin. No ``make eco`` has run on r22. In r25, with the calibrated
+estimate and the clock tree of release 1.1, sign-off reads hold +5.6 ps at
+the fast corner (``u_middle`` scan input), +15.7 ps typical and +24.2 ps
+slow.
 
 Modes and test
 --------------
@@ -442,20 +455,33 @@ the decoder idles (0.166 mW of the 1.082 mW idle power of r22, slow corner).
 The replacement balances every ``clk`` register and SRAM clock pin to the
 latest leaf net's mean arrival. At each clock net, loads that need three
 quarters of a stage (about 20 ps) more delay than the least-needy load get a
-chain of BUFx4 stages of their own at their loads, and the least need passes
-up the tree. A root gate takes the whole need of its branch in a chain behind
-its output, so no chain stands ahead of a closed root gate. The ungated sinks
-share one short chain beside the port. A chain that drives several loads of a
-gated branch ends in a BUFx12, since a BUFx4 took up to 63 ps there in place
-of 27. Before the chains are placed, buffers of the gated branches slower than
-40 ps and register-level gates slower than 45 ps are sized up (the reorder
-buffer's gate of 1,024 registers took 105 ps as ICGx1), and the buffers of the
-ungated tree are sized down to BUFx4, since its sinks must be delayed anyway.
-After the chains, and again after the tree stage's repairs, every BUFx4 slower
-than 30 ps and register-level gate slower than 35 ps on the clock path of a
-sink more than 15 ps past the target is sized up.
-BUFx12 roots throughout made the trees faster but doubled the leakage of the
-closed array branches (r24 trial t8).
+chain of their own at their loads, and the least need passes up the tree. A
+root gate takes the whole need of its branch in a chain behind its output, so
+no chain stands ahead of a closed root gate. The ungated sinks share one short
+chain beside the port.
+
+A chain is planned in BUFx4 stages of 27 ps. It is built from the source as
+HB4xp67 delay cells, BUFx4 stages for the remainder and the stage that drives
+the loads. The delay cell switches about a quarter of a BUFx4's energy for
+each picosecond of delay, so long chains cost less at full load and in the
+open branches. It takes 58 to 66 ps at the slow corner behind a buffer and up
+to 92 ps behind the long wire from a root gate, and it is counted at 75 ps,
+because a chain planned long cannot be taken back while one planned short
+leaves only skew. The last stage of a chain
+that drives several loads of a gated branch is a BUFx12, since a BUFx4 took
+up to 63 ps there in place of 27.
+
+Before the chains are placed, buffers of the gated branches slower than 40 ps
+are sized up to BUFx6f, or to BUFx12 where a BUFx6f is still slower, and
+register-level gates slower than 45 ps are sized up to ICGx4 (the reorder
+buffer's gate of 1,024 registers took 105 ps as ICGx1). A BUFx6f is about as
+fast as a BUFx12 up to 20 fF of load for half of its internal energy. The
+buffers of the ungated tree are sized down to BUFx4, since its sinks must be
+delayed anyway. After the chains, and again after the tree stage's repairs,
+every BUFx4 or BUFx6f slower than 30 ps and register-level gate slower than
+35 ps on the clock path of a sink more than 15 ps past the target is sized up
+in the same way. BUFx12 roots throughout made the trees faster but doubled
+the leakage of the closed array branches (r24 trial t8).
 
 The specification holds ``clk`` insertion at the slow corner to at most
 500 ps at every register and SRAM clock pin (``make own-clock-tree``). Every

@@ -12,6 +12,17 @@ set ::balance_cell BUFx4_ASAP7_75t_L
 set ::balance_load_cell BUFx12_ASAP7_75t_L
 set ::balance_stage_delay 27.0
 
+# Delay cells for the long chains
+# An HB4xp67 switches a quarter of a BUFx4's energy for each picosecond of
+# delay, so a chain is built from them, with buffers for the remainder and
+# the load. At the slow corner it takes 58 to 66 ps behind a buffer and up to
+# 92 ps behind a root gate's long wire. It is counted at 75 ps, because a
+# chain built long cannot be taken back: counted at 62 ps, with a BUFx4 ahead
+# of the first one, the counters' registers came out 13 ps later (r25 trial
+# t25).
+set ::balance_delay_cell HB4xp67_ASAP7_75t_L
+set ::balance_delay_cell_delay 75.0
+
 # Take one buffer out of a clock net, its loads moving to its input net
 proc balance_bypass {inst} {
   set input_net [[$inst findITerm A] getNet]
@@ -42,6 +53,22 @@ proc balance_is_sink {iterm} {
   }
   set name [$master getName]
   return [expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match DFF* $name] || [string match SDF* $name])}]
+}
+
+# Size a slow clock buffer up by its need
+# A BUFx6f is as fast as a BUFx12 up to about 20 fF at the slow corner, for
+# half of its internal energy, so the BUFx12 is taken only where the BUFx6f
+# still takes longer than the limit.
+proc balance_size_up {inst limit} {
+  set name [$inst getName]
+  foreach master {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {$delay <= $limit} {
+      break
+    }
+  }
+  return $master
 }
 
 proc balance_mean {pin_names} {
@@ -130,8 +157,7 @@ puts "Clock balance: $resized ungated tree buffers sized down to BUFx4"
 # The tree builder roots each tree in a BUFx4, and the roots of the large
 # branches drive long wires. BUFx12 everywhere doubled the leakage of the
 # closed branches, so only the slow ones change.
-set strong_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set upsized 0
+set upsized {}
 foreach gate [$balance_block getInsts] {
   if {![string match u_cg_*/u_icg [$gate getName]]} {
     continue
@@ -154,15 +180,14 @@ foreach gate [$balance_block getInsts] {
         set name [$inst getName]
         set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
         if {$delay > 40.0} {
-          $inst swapMaster $strong_master
-          incr upsized
+          dict incr upsized [balance_size_up $inst 40.0]
         }
       }
     }
   }
 }
 estimate_parasitics -placement
-puts "Clock balance: $upsized gated-branch buffers slower than 40 ps sized up to BUFx12"
+puts "Clock balance: gated-branch buffers slower than 40 ps sized up: $upsized"
 
 # Size up the slow register-level gates
 # A synthesized ICGx1 drives the root buffer of its subtree, which the tree
@@ -267,20 +292,36 @@ proc balance_insert {} {
     }
     set microns [$::balance_block getDbUnitsPerMicron]
     set location [list [expr {$sum_x / [llength $loads] / $microns}] [expr {$sum_y / [llength $loads] / $microns}]]
-    for {set i 0} {$i < $count} {incr i} {
+    # Drive several loads of a gated branch from a BUFx12, since a BUFx4
+    # took up to 63 ps in place of 27 there. The ungated ones keep BUFx4,
+    # which toggles less while the decoder idles.
+    set load_cell $::balance_cell
+    if {$gated && [llength $loads] > 1} {
+      set load_cell $::balance_load_cell
+    }
+
+    # Order the stages from the source: delay cells, buffers, the load stage.
+    # Each insert_buffer puts its buffer between the last one and the loads,
+    # with load pins named or not.
+    set need [expr {$count * $::balance_stage_delay}]
+    set delay_cells [expr {max(0, int(floor(($need - $::balance_stage_delay) / $::balance_delay_cell_delay)))}]
+    set buffers [expr {max(1, int(floor(($need - $delay_cells * $::balance_delay_cell_delay) / $::balance_stage_delay + 0.5)))}]
+    set cells [lrepeat $delay_cells $::balance_delay_cell]
+    if {$buffers > 1} {
+      lappend cells {*}[lrepeat [expr {$buffers - 1}] $::balance_cell]
+    }
+    lappend cells $load_cell
+
+    foreach cell $cells {
       set name clock_balance_$::balance_stages
-      # Drive several loads of a gated branch from a BUFx12, since a BUFx4
-      # took up to 63 ps in place of 27 there. The ungated ones keep BUFx4,
-      # which toggles less while the decoder idles.
-      set cell $::balance_cell
-      if {$gated && [llength $loads] > 1 && $i == ([llength $pins] == 0 ? 0 : $count - 1)} {
-        set cell $::balance_load_cell
-      }
       if {[llength $pins] == 0} {
         insert_buffer -buffer_cell $cell -net $net_name -location $location -buffer_name $name -net_name ${name}_net
       } else {
         insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
-        set net_name ${name}_net
+
+        # Take the next stage's net from a load pin, since insert_buffer
+        # ignores -net_name when it drives a single load pin
+        set net_name [[[lindex $iterms 0] getNet] getName]
       }
       incr ::balance_stages
       incr stages
@@ -334,7 +375,6 @@ for {set round 0} {$round < 2} {incr round} {
 # this again after its repairs.
 proc balance_speed_late {} {
   set limit [expr {$::balance_target + 15.0}]
-  set strong [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
   set sped {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
@@ -356,8 +396,8 @@ proc balance_speed_late {} {
       }
       set delay [expr {[get_property [get_pins $name/[[$driver getMTerm] getName]] arrival_max_rise]
         - [get_property [get_pins $name/$input] arrival_max_rise]}]
-      if {$master eq "BUFx4_ASAP7_75t_L" && $delay > 30.0} {
-        dict set sped $name $strong
+      if {$master in {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} && $delay > 30.0} {
+        dict set sped $name buffer
       } elseif {[string match ICGx1* $master] && $delay > 35.0} {
         dict set sped $name $gate
       }
@@ -365,7 +405,12 @@ proc balance_speed_late {} {
     }
   }
   dict for {name master} $sped {
-    [$::balance_block findInst $name] swapMaster $master
+    set inst [$::balance_block findInst $name]
+    if {$master eq "buffer"} {
+      balance_size_up $inst 30.0
+    } else {
+      $inst swapMaster $master
+    }
   }
   estimate_parasitics -placement
   puts [format "Clock balance: %d cells sized up on the paths of sinks later than %.1f ps" [dict size $sped] $limit]

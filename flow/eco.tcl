@@ -257,6 +257,46 @@ proc raise_candidates {share margin hold_margin} {
   return $raise
 }
 
+# Find the worst slew at the pins that a cell drives
+proc driven_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set slew [get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Take back the raises of cells that drive a pin above the slew guard
+# A raised driver of a long net adds about a third to its slew. In r25 the
+# raises took a loader net from 344 to 464 ps and two root-gate reset nets
+# over the 320 ps limit that sign-off applies. Only the setup passes' raises
+# are taken back, before any cell is lowered for setup or slowed for hold.
+set ::slew_guard 300.0
+set ::raised {}
+proc restore_slew {} {
+  update_timing
+  set restored 0
+  dict for {name original} $::raised {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] getName] ne $original && [driven_slew $inst] > $::slew_guard} {
+      swap_flavor $inst $original
+      incr restored
+    }
+  }
+  puts [format "ECO: restored %d raised cells that drive pins above %.0f ps of slew" $restored $::slew_guard]
+}
+
 # Raise in passes. The first two assume that every cell of a path steps up
 # (about 40% more delay each), so that a cell with room for two steps takes
 # both. The later passes ask for less room, since most cells of a path do
@@ -273,6 +313,9 @@ foreach share {0.4 0.4 0.25 0.15 0.08 0.04} {
   set swapped {}
   dict for {name change} $raise {
     lassign $change inst original slower
+    if {![dict exists $::raised $name]} {
+      dict set ::raised $name $original
+    }
     swap_flavor $inst $slower
     dict set swapped $name $original
   }
@@ -296,6 +339,7 @@ foreach share {0.4 0.4 0.25 0.15 0.08 0.04} {
   }
   incr pass
 }
+restore_slew
 report_state "after raising"
 
 # Lower the threshold on the paths that still miss setup
@@ -323,7 +367,8 @@ report_state "after threshold swaps"
 # Slow the cells of paths that miss hold, where setup allows
 # A threshold step needs no new wiring, while a hold buffer costs a detailed
 # route of the whole block (70 minutes in r11). The capture flop is left
-# alone, since its hold time may rise with its threshold.
+# alone, since its hold time may rise with its threshold, and so is a driver
+# whose pins are above three quarters of the slew guard.
 proc output_slack {inst} {
   set slack 1000.0
   foreach iterm [$inst getITerms] {
@@ -342,7 +387,7 @@ for {set round 0} {$round < 4 && [sta::endpoint_violation_count min] > 0} {incr 
   set slowed {}
   dict for {name inst} [path_instances min fast 500 0] {
     set slower [slower_flavor [[$inst getMaster] getName]]
-    if {$slower ne "" && [output_slack $inst] >= 60.0} {
+    if {$slower ne "" && [output_slack $inst] >= 60.0 && [driven_slew $inst] <= 0.75 * $::slew_guard} {
       dict set slowed $name [list $inst $slower]
     }
   }
@@ -402,7 +447,7 @@ dict for {name inst} $capture {
       continue
     }
     set slack [flop_hold_slack $inst]
-    if {$slack > $best_slack && [sta::endpoint_violation_count min] <= $endpoints \
+    if {$slack > $best_slack && [sta::endpoint_violation_count min] <= $endpoints && [driven_slew $inst] <= $::slew_guard \
         && [worst_setup_slack] >= $setup_floor} {
       set best ${base}_$other
       set best_slack $slack

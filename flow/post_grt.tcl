@@ -9,6 +9,10 @@
 # RC calibrated against extraction.
 source $::env(TDEC_FLOW)/grt_rc.tcl
 estimate_parasitics -global_routing
+
+# Repair slew to 85% of the limit. On r25's layout the estimate read a loader
+# net at 300 ps that extraction put at 344, over the 320 ps limit.
+set ::env(SLEW_MARGIN) 15
 repair_design_helper
 global_route -start_incremental
 detailed_placement
