@@ -76,6 +76,12 @@ r22   1598954  2       sign-off     +6.9      0.0          +0.4    0          0 
 r23   5487577  2       sign-off     +6.9      0.0          +0.4    0          0      63,797   11,153
 r24   trial    2       clock tree   0.0       0.0          +0.6    not run    none   not kept not kept
 r24   trial    2       global route +45.4     0.0          +4.2    0          none   62,326   not kept
+r25   61fd977  2       global route +6.7      0.0          +4.0    0          none   not kept not kept
+r25   61fd977  2       route        -29.3     -48.0        -7.7    0          0      not kept not kept
+r25   61fd977  2       route, ECO   +10.2     0.0          +0.4    0          0      not kept not kept
+r25   61fd977  2       sign-off     +10.2     0.0          +5.6    0          0      62,263   11,035
+r25   trial    2       clock tree   0.0       0.0          -1.3    not run    none   not kept not kept
+r25   trial    2       global route +41.0     0.0          +4.0    0          none   not kept not kept
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -97,7 +103,10 @@ signoff`` from a clean checkout to SIGNOFF PASS), ``r23-release.rst`` (the
 release run of release 1.0), ``r24-clock-tree-trials.rst`` (trials of the
 clock tree and SRAM clock gates of release 1.1 from the placed design; the
 clock-tree row is trial t16, the flow of commit 5084253, and the global-route
-row trial t12). The latency and
+row trial t12), ``r25-release-attempt.rst`` (the first release run of
+release 1.1, which failed on slew and the record check, and the trials on its
+databases that followed; its trial rows are trial t24, the flow of the
+commit after that record, from r25's placement). The latency and
 frame time of every frame, on the RTL and on r22's final netlist, are in
 ``latency-record.rst``.
 
@@ -134,6 +143,9 @@ same way; the hold figure of its ECO row is the worst of the ECO's path
 reports at the fast corner, since its summary line is not to be trusted
 (see the record), and its sign-off row is the second ``signoff`` run on
 the final layout, which gave SIGNOFF PASS.
+Run r25 is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--release`` from a clean
+checkout of commit 61fd977. Its route rows are the routed ECO's first and
+last summary lines, which read a fully updated timer since commit f1916f6.
 
 CI
 --

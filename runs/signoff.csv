@@ -2,15 +2,16 @@ name,figure,value
 tdec,bench_frame_cycles,21494
 tdec,bench_latency_cycles,21498
 tdec,bench_start_to_output_cycles,21495
-tdec,cell_area_um2,11152.8
+tdec,cell_area_um2,11035.2
 tdec,core_area_um2,27627.9
 tdec,die_area_um2,28370.4
 tdec,excepted_endpoints,0
 tdec,exceptions,2
-tdec,hold_slack_ns,0.000447
+tdec,hold_slack_ns,0.005615
 tdec,period_ns,1
-tdec,power_mw,67.4103
-tdec,setup_slack_ns,0.006939
-tdec,synth_cells,59031
-tdec,timed_endpoints,67562
-tdec,wire_length_um,340819
+tdec,power_mw,44.9006
+tdec,setup_slack_ns,0.010175
+tdec,standard_cell_power_mw,9.11077
+tdec,synth_cells,59492
+tdec,timed_endpoints,67626
+tdec,wire_length_um,336996

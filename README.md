@@ -12,7 +12,7 @@ The documents are in `doc/`: the specification, the decoding algorithm, the
 interface (ports, registers and their behaviour), the integration notes for
 the chip around the block and the design review table.
 
-![Routed layout of run r22, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
+![Routed layout of run r25, coloured by unit: inner array light blue, middle green, outer orange, loader and prefetch yellow, reorder pink, permutation logic violet, macros dark blue](runs/tdec_routed.png)
 
 ## Status
 
@@ -38,7 +38,7 @@ detailed routing took 3 hours 16 minutes.
 failed item was the hold row of `signoff/pending`, under which nothing
 failed any more. With the row removed, `signoff run signoff/tdec.toml
 --record` on the same layout ended SIGNOFF PASS with 27 checks passed and
-renewed `runs/signoff.csv`. `signoff/pending` is now empty. Setup is
+renewed `runs/signoff.csv`, and `signoff/pending` was left empty. Setup is
 +6.9 ps at the slow corner, and hold +0.4 ps at the fast corner, +11.5 ps
 typical and +29.0 ps slow. Hold at the fast corner passes with almost no
 room: the worst path is `u_counters/last_status[10]` to
@@ -57,11 +57,24 @@ enable, a ninth root gate clocks the address generators and permutation
 networks, the clock tree is built and balanced anew so that no delay chain
 toggles ahead of a closed root gate, and the global-route hold repair uses an
 estimate calibrated against extraction (specification, sections "Clock tree"
-and "Hold margin"). Its bounds are in the table below. No full run has built
-main since these changes, so the measured column is still release 1.0's;
-the tree and global-route trials of run r24 (`runs/r24-clock-tree-trials.rst`)
-give the first figures. The routed ECO's summary lines, which read stale
-timer figures after flop swaps in r22, now read a fully updated timer.
+and "Hold margin"). Its first full run, r25, is `make signoff NUM_CORES=14
+SIGNOFF_ARGS=--release` from a clean checkout of commit 61fd977
+(`runs/r25-release-attempt.rst`). It ended SIGNOFF FAIL with 27 checks
+passed. Ten pins on three long nets to the root gates were over the slew
+limit, and the record check failed because the SRAM clock gates moved the
+power figure from r22's. Idle power fell to 9.7% of full load at the slow
+corner and 4.2% at the typical one, `clk` insertion to 370 to 450 ps, and
+hold at the fast corner rose to +5.6 ps. Full-load power stayed 0.022 mW over
+its bound at both corners. `runs/signoff.csv` now holds r25's figures, and
+the two misses stand in `signoff/pending`.
+
+The flow after r25 repairs slew at global route with a margin, keeps the
+routed ECO's threshold raises under the slew limit, and builds the clock
+tree's delay chains from delay cells, with slow clock buffers sized to their
+need. On r25's placement this took full load at the tree stage from 9.179 to
+9.069 mW at the slow corner and from 9.817 to 9.690 mW at the typical one,
+with `clk` insertion at 396 to 469 ps (trial t24). No full run has built it
+yet, so release 1.1 is not made.
 
 Every figure below names the run that gave it (records in `runs/`).
 
@@ -72,6 +85,7 @@ Every figure below names the run that gave it (records in `runs/`).
 | sign-off timing | every mode and corner | setup +6.9 ps (SS); hold +0.4 ps (FF), +11.5 ps (TT), +29.0 ps (SS) | r22, `signoff` |
 | port registers | within 50 ps of their mean at every corner | 40.7 ps (SS), 32.8 ps (TT), 25.4 ps (FF) | r22, `signoff` |
 | register clock-pin slew | at most 60 ps at the typical corner | 39.2 ps | r22, `signoff` |
+| slew, capacitance and fanout | within the Liberty limits | r22: none over. r25: 10 pins over 320 ps of slew at the slow corner, worst 464 ps (listed in `signoff/pending`) | `signoff` on r22 and r25 |
 | detailed route | no violations | 0, in 60 minutes at 14 threads | r22 |
 | global route | no overflow | 0 overflow | r22 |
 | frame time | 23,000 cycles at two windows | 21,494 cycles | bench `test=workload`, every frame on the RTL and r22's final netlist (`runs/latency-record.rst`) |
@@ -82,11 +96,11 @@ Every figure below names the run that gave it (records in `runs/`).
 | bench | every run passes against the model | 10 of 10 runs, and on both netlists from four starts | `signoff` on r22 |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff` on r22 |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff` on r22 |
-| clock tree | `clk` insertion at most 500 ps at the slow corner at every register and SRAM clock pin (release 1.1) | 508 to 653 ps, skew 144 ps slow; 293 to 401 ps fast; axil_clk skew 12 ps and 7 ps. Trial: 404 to 470 ps at the tree stage, skew 65 ps | `make own-clock-tree` on r22's final layout and on r24 trial t20's tree |
-| idle power | at most 12.0% of full load slow and 9.1% typical, full load no higher than 7.602 and 9.134 mW (release 1.1; 15% before) | 14.2% slow (1.082 of 7.602 mW), 9.1% typical (0.833 of 9.134 mW). Trial at the tree stage, before the ECO's threshold swaps: 21.0% slow and 5.8% typical against r22's 25.0% and 10.6% there, which projects to about 9.5% slow once routed; full load 0.6 to 0.7% above r22's there, over its bound | `make own-power` on r22's final layout; r24 trial t20 |
-| global-route hold repair | ends inside its buffer limit (release 1.1) | r22 stopped at its 1% limit; trial t12 ended with 19 buffers and hold +4.2 ps on the calibrated estimate | r22; r24 trial t12 |
-| hold at sign-off, fast corner | at least +0.4 ps (release 1.1, a goal in `signoff/tdec.toml`) | +0.4 ps | r22, `signoff` |
-| standard-cell power at sign-off | no higher than r22's 9.114 mW (release 1.1, a goal) | 9.114 mW (67.410 less 58.297 mW of macros) | r22, `signoff` |
+| clock tree | `clk` insertion at most 500 ps at the slow corner at every register and SRAM clock pin (release 1.1) | r22: 508 to 653 ps, skew 144 ps slow. r25: 370 to 450 ps, skew 79 ps slow; 212 to 262 ps fast; axil_clk skew 14 ps and 7 ps | `make own-clock-tree` on the final layouts of r22 and r25 |
+| idle power | at most 12.0% of full load slow and 9.1% typical, full load no higher than 7.602 and 9.134 mW (release 1.1; 15% before) | r22: 14.2% slow (1.082 of 7.602 mW), 9.1% typical (0.833 of 9.134 mW). r25: 9.7% slow (0.737 of 7.624 mW), 4.2% typical (0.387 of 9.156 mW), so full load is 0.022 mW over its bound at both corners (listed in `signoff/pending`) | `make own-power` on the final layouts of r22 and r25 |
+| global-route hold repair | ends inside its buffer limit (release 1.1) | r22 stopped at its 1% limit. r25 ended with 264 buffers inside its 2% limit, hold +4.0 ps on the calibrated estimate | r22; r25 |
+| hold at sign-off, fast corner | at least +0.4 ps (release 1.1, a goal in `signoff/tdec.toml`) | r22: +0.4 ps. r25: +5.6 ps (+15.7 ps typical, +24.2 ps slow) | `signoff` on r22 and r25 |
+| standard-cell power at sign-off | no higher than r22's 9.114 mW (release 1.1, a goal) | r22: 9.114 mW (67.410 less 58.297 mW of macros). r25: 9.111 mW (44.901 less 35.790 mW) | `signoff` on r22 and r25 |
 | starting utilization | 53% | 53.35% | `make own-utilization` on r22's floorplan |
 | scan chains | 16, chain 15 on `axil_clk` only | 16 chains of up to 1,078 flops shift correctly | `make own-scan` on r22's final layout |
 | sequencer clock gate | no sequencer register changes at an edge with its gate closed | proven by induction at two and four windows, 71 register bits | `make own-seq-gate` on the RTL of commit 3fe9795 |
@@ -107,6 +121,7 @@ repository, so check out the commit itself.
 | release | commit | release run | verdict | setup, slow | hold, fast | idle power, slow | `clk` insertion, slow |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 5487577 | r23 | SIGNOFF PASS, 29 checks, release bars on | +6.9 ps | +0.4 ps | 14.2% | 508 to 653 ps |
+| 1.1, not made | 61fd977 | r25 | SIGNOFF FAIL, 27 checks passed, electrical and record failed | +10.2 ps | +5.6 ps | 9.7% | 370 to 450 ps |
 
 Release 1.0's run r23 is `make signoff NUM_CORES=14 SIGNOFF_ARGS=--release`
 in a clean checkout of 5487577. Lock and record were among its checks, every
@@ -117,6 +132,11 @@ so paths through the SRAMs and the power and IR figures are estimates
 (doc/integration.rst). The SISO unit tests (`make unit`) were not run for
 release 1.0, and `make views-check` ran on r22's views of the same layout,
 not on r23's.
+
+Run r25 of commit 61fd977 was the first attempt at release 1.1. Its views
+passed `make views-check` at both corners. `make unit` could not build its
+benches in that clone, because of a missing build folder that commit 2649555
+adds; with it, `make unit` passed 22 of 22.
 
 To rebuild a release, check out its commit, make `build/` a link to a
 folder with space, and run `make signoff NUM_CORES=14` (about two hours at
