@@ -156,3 +156,8 @@ create its output folder under an empty ``build/siso``. The benches
 themselves were not reached. With the folder made first (commit 2649555),
 ``make unit`` passed 22 of 22 from an empty build. ``make eco`` was not
 run.
+
+``.ci/run`` with an empty home folder passed on a clean clone of commit
+3e917d0, which holds the flow after r25, in 9.5 minutes: both gate proofs
+and their failing cases, ``signoff`` design, bench, coverage and mutants,
+and the flow through placement with its checks.
