@@ -268,6 +268,18 @@ latency-record-fails:
 		$(LATENCY_GATESIM)/run.test=latency.ones.log > $(OWN_CASES)/latency_early_frame.log
 	$(call own_must_fail,python3 scripts/latency_record.py final/ones=$(LATENCY_GATESIM)/run.test=workload.ones.log final/ones=$(OWN_CASES)/latency_early_frame.log,$(OWN_LOGS)/latency_early_frame.log,decoder free is [^;]* not equal)
 
+# Restart after an output stall, at two and four windows, from the bench's
+# backpressure run (Interface, section "Where requests meet")
+.PHONY: restart-record restart-record-fails
+restart-record:
+	NUM_CORES=$(NUM_CORES) bash scripts/restart_record.sh
+
+# A wrapper that reports the pass one edge late must fail the record
+restart-record-fails:
+	@mkdir -p $(OWN_CASES)
+	sed 's/restart_edge = edge_count;/restart_edge = edge_count + 1;/' tb/own/restart_tb.sv > $(OWN_CASES)/restart_late_tb.sv
+	$(call own_must_fail,RESTART_TB=$(OWN_CASES)/restart_late_tb.sv RESTART_BUILD=$(OWN_DIR)/restart_late NUM_CORES=$(NUM_CORES) bash scripts/restart_record.sh,$(OWN_LOGS)/restart_late.log,FAIL: 2 windows: the pass started at edge)
+
 # Lock, design, bench, coverage and mutants, as CI runs them
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
