@@ -168,20 +168,22 @@ i covering k = 16i to 16i + 15.
 The forward recursion runs over the whole window. The backward recursion of a
 sub-window starts from beta at its end, local step 16i + 16:
 
-=============================== ================================ =========================================
-case                            array's first pass of the frame  later passes
-=============================== ================================ =========================================
-forward start, window 0         state zero: 0 for state 0, -256 for the others
-------------------------------- --------------------------------------------------------------------------
-forward start, window w > 0     all zero                         alpha at local step K of window w - 1,
-                                                                 from the end of the array's previous pass
-backward start, last            window 3: all zero. Window w < 3: beta at local step 0 of window w + 1,
-------------------------------- --------------------------------------------------------------------------
-sub-window                      computed in the current pass
-------------------------------- --------------------------------------------------------------------------
-backward start, other           all zero                         beta at local step 16i + 16, computed in
-sub-windows                                                      the array's previous pass
-=============================== ================================ =========================================
++-------------------------------+--------------------------------+-----------------------------------------+
+| case                          | array's first pass of the      | later passes                            |
+|                               | frame                          |                                         |
++===============================+================================+=========================================+
+| forward start, window 0       | state zero: 0 for state 0, -256 for the others                           |
++-------------------------------+--------------------------------+-----------------------------------------+
+| forward start, window w > 0   | all zero                       | alpha at local step K of window w - 1,  |
+|                               |                                | from the end of the array's previous    |
+|                               |                                | pass                                    |
++-------------------------------+--------------------------------+-----------------------------------------+
+| backward start, last          | window 3: all zero. Window w < 3: beta at local step 0 of window w + 1,  |
+| sub-window                    | computed in the current pass                                             |
++-------------------------------+--------------------------------+-----------------------------------------+
+| backward start, other         | all zero                       | beta at local step 16i + 16, computed   |
+| sub-windows                   |                                | in the array's previous pass            |
++-------------------------------+--------------------------------+-----------------------------------------+
 
 The "array's previous pass" is the previous pass of the same array in the same
 frame. The middle array runs twice per iteration, so its previous pass can be

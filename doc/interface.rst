@@ -5,7 +5,7 @@ The decoder takes frames of 2,048 channel LLRs on a 64-bit AXI4-Stream input
 and returns 1,024 decoded bits per frame on a 32-bit AXI4-Stream output. A
 small AXI4-Lite register block gives identification, counters and status.
 Every input frame gives exactly one output frame, in order, unless a core
-reset drops it.
+reset drops it or it is discarded after a long frame.
 
 In this chapter an edge is a rising edge of ``clk`` unless ``axil_clk`` is
 named, and a cycle is a ``clk`` cycle. A transfer is accepted at the edge that
@@ -68,7 +68,8 @@ one per byte lane, lane i in bits 8i + 7 to 8i. Each LLR is a 6-bit two's
 complement number in bits 5 to 0 of its lane. Bits 7 and 6 are ignored, and
 -32 is read as -31. ``s_axis_tlast`` marks beat 255.
 
-The decoder holds two frame buffers and fills them in turn. A beat is
+The decoder holds two frame buffers and fills them in turn. Buffer 0 is
+filled first after a core reset. A beat is
 accepted (``s_axis_tready`` high) while the buffer to fill is free. A frame
 whose last beat is stored waits in its buffer until the decoder is free, and
 the buffer is free again once that frame has been decoded.
@@ -80,7 +81,9 @@ frame with the same latency:
   8(b + 1) onward read as zero LLRs. Status bit ``EARLY`` is set.
 * No ``tlast`` at beat 255: the frame ends at beat 255 and is decoded at
   once. The beats that follow are accepted and discarded up to and including
-  the next beat with ``tlast``. Status bit ``LONG`` is set.
+  the next beat with ``tlast``. Status bit ``LONG`` is set. If the next
+  ``tlast`` is that of the following frame, the whole following frame is
+  discarded, gives no output and is not counted.
 
 A frame's last stored beat is its ``tlast`` beat, or beat 255 of a long frame.
 
@@ -216,8 +219,8 @@ together, so signals cross between them without synchronizers.
 
 Both resets are synchronous and active low. Hold ``rst_n`` low for at least two
 ``clk`` cycles and ``axil_rst_n`` low for at least one ``axil_clk`` cycle.
-Assert both at power-up. After that, each reset may be asserted alone, at any
-time, with the outcomes below.
+Assert both at power-up. After that, each reset may be asserted alone or
+together with the other, at any time, with the outcomes below.
 
 Core reset
 ~~~~~~~~~~
@@ -235,11 +238,13 @@ A1     the first ``axil_clk`` edge at or after R1 + 3
 
 * A stream beat or an output beat can still be accepted at R0, and an
   AXI4-Lite read or write at A0. They complete normally, and a ``CLEAR``
-  accepted at A0 acts before the core logic is reset.
+  accepted at A0 acts before the core logic is reset. A read accepted at A0
+  returns the values from before the reset, except that ``BUSY`` follows
+  ``stat_busy``.
 * ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
-  ``stat_busy`` and ``stat_frame_start`` go low at R0 and can rise again at
-  R1 + 3 at the earliest. The first beat after a core reset is accepted at
-  R1 + 4 at the earliest.
+  ``stat_busy`` and ``stat_frame_start`` go low at R0. ``s_axis_tready``
+  rises again at R1 + 3, and the other outputs can rise from R1 + 3. The
+  first beat after a core reset is accepted at R1 + 4 at the earliest.
 * The core logic is reset at the edges R0 + 3 to R1 + 2. No port accepts a
   transfer while the core logic is in reset.
 * Every frame in the decoder is dropped, whether it is being loaded, waiting,
@@ -249,7 +254,8 @@ A1     the first ``axil_clk`` edge at or after R1 + 3
   clear them.
 * The AXI4-Lite slave accepts nothing after A0 up to and including A1, and
   accepts again from the ``axil_clk`` edge after A1. A response that is
-  already pending is still given.
+  already pending is still given. A core reset whose R0 comes at or before
+  the previous reset's A1 extends that window to its own A1.
 
 The first beat accepted after a core reset is always beat 0 of a new frame.
 A source that resumes a frame interrupted by the reset therefore produces one
@@ -327,7 +333,9 @@ Where requests meet
    * - Output backpressure while the next frame is decoded
      - The next frame decodes up to its iteration-5 outer pass and waits
        there. It starts that pass at the edge after the stalled frame's last
-       beat is accepted, at the earliest. It cannot finish while the stalled
+       beat is accepted, and ``DECODING`` falls 4,316 cycles later at two
+       windows and 2,188 at four (record "Restart after an output stall").
+       It cannot finish while the stalled
        frame is output. The free buffer fills, and then ``s_axis_tready``
        stays low.
    * - Core reset while the register domain runs
