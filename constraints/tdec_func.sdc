@@ -6,14 +6,16 @@
 create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name axil_clk -period 2000 [get_ports axil_clk]
 
-# Hold scan_en low in functional mode. The flow reads this file with
-# TDEC_SCAN_EN_FREE set, so that shift paths also get hold repair.
+# Hold scan_en low in functional mode; the shift mode times it changing. The
+# flow reads this file with TDEC_SCAN_EN_FREE set, so that shift paths also
+# get hold repair.
 if {![info exists ::env(TDEC_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # scan_en changes only in scan shift, where both clocks run at 10 ns, so
   # the flow gives its setup 10 ns at either clock and keeps hold on the
-  # launch edge. The shift mode times these paths at their own period.
+  # launch edge. Sign-off times these paths in the shift mode, where scan_en
+  # is free and both clocks run at 10 ns.
   set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks axil_clk]

@@ -12,7 +12,8 @@ export SDC_FILE = $(TDEC_ROOT)/constraints/tdec_func.sdc
 export TDEC_SDC = $(SDC_FILE)
 
 # The flow times scan_en as a free input, so that shift paths get hold
-# repair. Sign-off holds it in each mode by case analysis.
+# repair. Sign-off holds it low by case analysis in the functional mode and
+# times it as a free input in the shift mode.
 export TDEC_SCAN_EN_FREE = 1
 
 # Macros

@@ -113,9 +113,9 @@ proc worst_setup_slack {} {
   return $worst
 }
 
-# Report hold per corner. The slow corner has misses of its own from scan_en
-# to the SE pins, which sign-off does not time, since it holds scan_en
-# constant in both modes.
+# Report hold per corner. The flow's constraints leave scan_en free, so the
+# figures include its paths to the SE pins and the clock-gate test enables,
+# which sign-off times in the shift mode.
 proc report_state {label} {
   update_timing
   set counts [flavor_counts]

@@ -9,7 +9,9 @@ if {[info commands ::clock_arrival::active_edge] eq ""} {
 }
 
 # Find the clk registers that a port path starts or ends at
-# scan_en is left out, since sign-off holds it constant in each mode.
+# scan_en is left out. It reaches every scan flop and clock gate, and
+# sign-off times it only in the shift mode, where its band around the mean
+# arrival is 5% of the 10 ns period (500 ps) and not the functional 50 ps.
 proc port_register_clock_pins {} {
   set inputs {}
   foreach port [all_inputs] {

@@ -32,7 +32,9 @@ mend_hold Post-GRT grt
 
 # Give input-port hold paths room for extraction. On r22's layout the
 # calibrated estimate read them within 4.4 ps of extraction (mean less three
-# standard deviations).
+# standard deviations). scan_en is left out: its paths get the repair above
+# with the others, and sign-off times them in the shift mode, where r26's
+# layout held them at +33.9 ps at the fast corner.
 set hold_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk axil_clk scan_en}} {
