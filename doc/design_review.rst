@@ -8,16 +8,17 @@ column names the test or run in this repository that covers the finding.
 Findings 9 and 10 came from a second review of the plan and the
 requirements, made while the design was being built. Findings 18 to 20 came
 from a review of the delay-cell chains, the buffer sizing and the slew guard
-of the flow after run r25, on the trial trees of that change.
+of the flow after run r25, on the trial trees of that change. Finding 21
+came from a reading of the sign-off constraints after run r26.
 
-The runs that last covered them: run r22 (``make signoff`` from a clean
-checkout of commit 1598954, SIGNOFF PASS) passed every bench run named
-below on the RTL and, from four start states, on the synthesized and
-routed netlists, ``make own-reset`` on its synthesized netlist, and the
-IR-drop check at 1.47%. The model tests (``model/test_model.py``, 13
-passed) ran in ``.ci/run`` on a clean clone of commit ea1fa9a, the same
-design. The SISO unit tests (``tests/unit/run.sh``) are in neither and were
-not run for r22.
+The runs that last covered them: run r26 (``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit 8423005, SIGNOFF
+PASS, release 1.1) passed every bench run named below on the RTL and, from
+four start states, on the synthesized and routed netlists, ``make
+own-reset`` on its synthesized netlist, and the IR-drop check at 0.96%. The
+SISO unit tests (``tests/unit/run.sh``, 22 passed) ran by ``make unit`` in
+the same checkout after r26. The model tests (``model/test_model.py``) run
+in every ``.ci/run``; the r26 record names the last run.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +294,22 @@ gating"), went through the same review before it entered the RTL.
        drivers whose pins are above 225 ps of slew alone, and a capture
        flop keeps a flavor only while its pins stay under the guard.
      - r25 trial e2, the routed ECO on r25's detailed route.
+   * - 21
+     - No sign-off mode timed ``scan_en``. The functional constraints held
+       it at 0 and the shift constraints at 1 by case analysis, so no path
+       from it to the 16,206 SE pins and the 815 clock-gate test enables,
+       the root gates among them, was timed at any corner, while the
+       constraints' comments said that the shift mode timed them. Only the
+       flow's own view, with ``scan_en`` free, covered their hold.
+     - high
+     - The shift mode leaves ``scan_en`` free under the scan inputs'
+       4,000 ps budget, with no case analysis on a scan input. The comments
+       of the constraints and flow scripts and the integration notes say
+       what sign-off times, and the integration notes give the window at
+       the pin.
+     - r26b: ``signoff`` on r26's layout with commit 7a8d408, 17,021
+       endpoints from ``scan_en``, hold +33.9 ps fast and +63.8 ps slow,
+       setup +4,530 ps slow.
 
 The RTL change of the SRAM gates also cost one mutant its catch. With the macros clocked only
 for an access, read data holds after a cycle without chip enable instead of

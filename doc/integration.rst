@@ -3,16 +3,17 @@ Integration notes
 
 These notes tell you what the chip around ``tdec`` must provide and what it
 can rely on. The ports and their behaviour are defined in the chapter
-"Interface". The block is signed off: run r22 ended SIGNOFF PASS, and the
-README lists what was run.
+"Interface". The block is signed off: run r26, the release run of 1.1,
+ended SIGNOFF PASS, and the README lists what was run.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block to ``build/views``, and
 ``make signoff`` builds them from a clean checkout. The views described here
-are those of run r22 (``make signoff`` from a clean checkout of commit
-1598954).
+are those of run r26 (``make signoff`` from a clean checkout of commit
+8423005). Views built from commit 7a8d408 on carry the shift constraints
+that time ``scan_en``; those of 8423005 hold it at 1.
 
 ======================== ==============================================================
 file                     contents
@@ -76,8 +77,8 @@ two pins comes straight out of the budget of every path between the
 register block and the core.
 
 Both clocks enter on the south edge (``clk``) and the north edge
-(``axil_clk``). In r22's slow model the ``clk`` pin loads your tree with
-6.8 fF and ``axil_clk`` with 0.9 fF. In scan shift both clocks run at
+(``axil_clk``). In r26's slow model the ``clk`` pin loads your tree with
+2.3 fF and ``axil_clk`` with 0.8 fF. In scan shift both clocks run at
 100 MHz.
 
 The port budgets count from the mean clock arrival at the block's registers,
@@ -92,12 +93,12 @@ the block was timed with their edges aligned at the pins.
 clock    latency in the model,   latency in the model,   mean arrival, mean arrival, mean arrival,
          slow                    fast                    slow          typical       fast
 ======== ======================= ======================= ============= ============= =============
-clk      383.1 to 558.7 ps       219.2 to 318.0 ps       483.1 ps      348.1 ps      271.3 ps
-axil_clk 520.4 to 545.3 ps       302.4 to 315.6 ps       540.9 ps      398.0 ps      312.7 ps
+clk      315.3 to 398.1 ps       185.9 to 237.8 ps       369.5 ps      271.8 ps      216.0 ps
+axil_clk 375.9 to 399.6 ps       218.6 to 231.4 ps       397.4 ps      292.2 ps      229.6 ps
 ======== ======================= ======================= ============= ============= =============
 
-The latencies are for the rising edge, read back from r22's views by ``make
-views-check``. The mean arrivals are sign-off's figures for r22.
+The latencies are for the rising edge, read back from r26's views by ``make
+views-check``. The mean arrivals are sign-off's figures for r26.
 
 Time the block with propagated clocks. With ideal clocks OpenSTA takes the
 block's internal latency out of its arcs. In a session that loaded both of
@@ -131,7 +132,7 @@ block's pin with the block's clock tree inside them. They leave out the
 block's on-chip variation derates (5%, 10% on the SRAMs) and its clock
 uncertainty (30 ps for setup, 8 ps for hold), so apply your own.
 
-The tables below are ``make views-check`` on r22's views, one corner a
+The tables below are ``make views-check`` on r26's views, one corner a
 session. Each line gives the worst arc of a port group at the block's pins,
 and its slack against the budget when the outside register is clocked
 anywhere within the block's latency range (the first table of section
@@ -139,57 +140,56 @@ anywhere within the block's latency range (the first table of section
 or uncertainty is applied. For the outputs, the hold slack takes the
 clock-to-output arc as the earliest change too.
 
-=============== ====== ======== ====== ========================= ===========================
-slow corner     kind   clock    budget worst arc, ps             slack, ps
-=============== ====== ======== ====== ========================= ===========================
-LLR stream      input  clk      450    setup -53.4, hold 277.1   setup 10.8, hold 113.8
-LLR stream      output clk      450    clock-to-output 825.5     setup 107.6, hold 218.2
-decoded stream  input  clk      400    setup 2.1, hold 317.5     setup 36.7, hold 68.1
-decoded stream  output clk      400    clock-to-output 878.6     setup 104.5, hold 47.3
-status          output clk      500    clock-to-output 850.8     setup 32.2, hold 271.4
-core reset      input  clk      500    setup -168.2, hold 359.3  setup 76.0, hold 46.6
-AXI4-Lite       input  axil_clk 1,100  setup 219.8, hold 388.2   setup 105.1, hold 166.0
-AXI4-Lite       output axil_clk 1,100  clock-to-output 831.1     setup 197.4, hold 110.0
-AXI4-Lite reset input  axil_clk 500    setup -203.7, hold 375.0  setup 197.4, hold 110.0
-scan enable     input  clk      500    setup 1,043.4, hold 318.3 held low in functional mode
-scan            input  clk      500    setup -100.9, hold 338.9  setup 39.6, hold 50.1
-scan            output clk      500    clock-to-output 685.7     setup 197.4, hold 39.4
-scan chain 15   input  axil_clk 500    setup -201.5, hold 287.7  setup 1,153.5, hold 235.7
-scan chain 15   output axil_clk 500    clock-to-output 748.2     setup 1,272.2, hold 193.1
-=============== ====== ======== ====== ========================= ===========================
+=============== ====== ======== ====== ======================== ===========================
+slow corner     kind   clock    budget worst arc, ps            slack, ps
+=============== ====== ======== ====== ======================== ===========================
+LLR stream      input  clk      450    setup -0.9, hold 249.3   setup 149.3, hold 70.0
+LLR stream      output clk      450    clock-to-output 696.4    setup 169.0, hold 295.8
+decoded stream  input  clk      400    setup 119.2, hold 213.3  setup 78.4, hold 106.4
+decoded stream  output clk      400    clock-to-output 835.6    setup 79.7, hold 131.0
+status          output clk      500    clock-to-output 755.2    setup 60.2, hold 340.9
+core reset      input  clk      500    setup -48.2, hold 245.5  setup 104.7, hold 120.9
+AXI4-Lite       input  axil_clk 1,100  setup 48.3, hold 305.8   setup 399.9, hold 107.4
+AXI4-Lite       output axil_clk 1,100  clock-to-output 647.0    setup 197.9, hold 126.3
+AXI4-Lite reset input  axil_clk 500    setup -106.8, hold 253.3 setup 197.9, hold 125.0
+scan enable     input  clk      500    setup 962.9, hold 235.3  held low in functional mode
+scan            input  clk      500    setup -115.8, hold 266.0 setup 215.0, hold 52.9
+scan            output clk      500    clock-to-output 652.1    setup 163.2, hold 107.3
+scan chain 15   input  axil_clk 500    setup -161.6, hold 213.3 setup 1,259.4, hold 165.5
+scan chain 15   output axil_clk 500    clock-to-output 662.5    setup 1,213.4, hold 258.9
+=============== ====== ======== ====== ======================== ===========================
 
 =============== ====== ======== ====== ======================== ===========================
 fast corner     kind   clock    budget worst arc, ps            slack, ps
 =============== ====== ======== ====== ======================== ===========================
-LLR stream      input  clk      450    setup -43.0, hold 173.3  setup 258.2, hold 48.6
-LLR stream      output clk      450    clock-to-output 418.1    setup 351.1, hold 95.9
-decoded stream  input  clk      400    setup -10.7, hold 180.9  setup 291.4, hold 39.6
-decoded stream  output clk      400    clock-to-output 481.6    setup 337.7, hold 13.0
-status          output clk      500    clock-to-output 465.1    setup 254.1, hold 128.6
-core reset      input  clk      500    setup -115.0, hold 214.7 setup 287.1, hold 13.8
-AXI4-Lite       input  axil_clk 1,100  setup 39.1, hold 234.6   setup 530.8, hold 82.1
-AXI4-Lite       output axil_clk 1,100  clock-to-output 446.3    setup 303.4, hold 52.8
-AXI4-Lite reset input  axil_clk 500    setup -148.7, hold 229.8 setup 303.4, hold 52.8
-scan enable     input  clk      500    setup 578.6, hold 180.7  held low in functional mode
-scan            input  clk      500    setup -97.1, hold 203.9  setup 277.7, hold 18.0
-scan            output clk      500    clock-to-output 362.9    setup 356.4, hold 10.9
-scan chain 15   input  axil_clk 500    setup -148.9, hold 185.5 setup 1,331.8, hold 118.4
-scan chain 15   output axil_clk 500    clock-to-output 415.5    setup 1,387.0, hold 97.3
+LLR stream      input  clk      450    setup -38.6, hold 158.8  setup 349.0, hold 29.0
+LLR stream      output clk      450    clock-to-output 369.9    setup 366.0, hold 131.9
+decoded stream  input  clk      400    setup 46.7, hold 122.9   setup 313.5, hold 65.1
+decoded stream  output clk      400    clock-to-output 447.7    setup 338.3, hold 49.6
+status          output clk      500    clock-to-output 407.5    setup 278.4, hold 157.4
+core reset      input  clk      500    setup -55.7, hold 148.8  setup 296.3, hold 59.2
+AXI4-Lite       input  axil_clk 1,100  setup -5.2, hold 180.6   setup 653.2, hold 56.8
+AXI4-Lite       output axil_clk 1,100  clock-to-output 344.7    setup 303.3, hold 58.9
+AXI4-Lite reset input  axil_clk 500    setup -86.7, hold 157.3  setup 303.3, hold 58.9
+scan enable     input  clk      500    setup 483.3, hold 140.3  held low in functional mode
+scan            input  clk      500    setup -96.0, hold 164.8  setup 356.8, hold 24.9
+scan            output clk      500    clock-to-output 342.6    setup 343.3, hold 41.1
+scan chain 15   input  axil_clk 500    setup -113.7, hold 141.0 setup 1,380.9, hold 79.0
+scan chain 15   output axil_clk 500    clock-to-output 361.1    setup 1,357.5, hold 127.2
 =============== ====== ======== ====== ======================== ===========================
 
 The LLR stream is ``s_axis_*`` with its ready output, the decoded stream
 ``m_axis_*`` with its ready input, and the status ``stat_busy`` and
 ``stat_frame_start``. Every slack is positive at both corners. The smallest
-are the setup of the LLR stream inputs at the slow corner (10.8 ps) and the
-hold of the scan outputs (10.9 ps), the decoded stream outputs (13.0 ps) and
-``rst_n`` (13.8 ps) at the fast corner.
+are the hold of the scan inputs (52.9 ps) and the setup of the status
+outputs (60.2 ps) at the slow corner, and the hold of the scan inputs
+(24.9 ps) and the LLR stream inputs (29.0 ps) at the fast corner.
 
 Run r13's record of these views also gave each port group's margin from
-the mean arrival; that reading was not repeated for r22. A one-off OpenSTA
-search on r13's netlist found no port path through an SRAM, so the port
-arcs did not rest on the SRAM's typical-only model there. It was not
-repeated on r22's netlist, which comes from the same RTL and synthesis
-settings.
+the mean arrival; that reading was not repeated for r22 or r26. A one-off
+OpenSTA search on r13's netlist found no port path through an SRAM, so the
+port arcs did not rest on the SRAM's typical-only model there. It was not
+repeated on the netlists of r22 or r26, whose RTL differs from r13's.
 
 These ports have no arcs, because they are constant or unread (Interface,
 sections "Decoded stream" and "Registers"): ``m_axis_tuser[15:14]``,
@@ -204,7 +204,8 @@ uncertainty).
 
 ``scan_en`` reaches every clock gate and scan flop, and its setup arc is
 longer than a functional cycle. Hold it low in functional mode, as the
-constraints do, and change it only at the 10 ns shift period.
+constraints do, and change it only with both clocks at the 10 ns shift
+period, inside the window of section "Test".
 
 Resets
 ------
@@ -220,11 +221,11 @@ resets"). Every unit clock gate opens while the core logic is in reset, so
 the reset reaches every flop. No flop has an asynchronous reset.
 
 ``rst_n`` is also sampled by ``axil_clk`` registers, so the models carry its
-setup and hold against both clocks. Its hold at the fast corner has 13.8 ps
+setup and hold against both clocks. Its hold at the fast corner has 59.2 ps
 in the bound of ``make views-check`` before derates and uncertainty (r13's
-sign-off missed hold on it by 6.0 ps; r22's passes). Drive ``rst_n`` from a
-register with some delay after it, and check its hold with your derates and
-uncertainty.
+sign-off missed hold on it by 6.0 ps; r22's and r26's pass). Drive
+``rst_n`` from a register with some delay after it, and check its hold with
+your derates and uncertainty.
 
 ``axil_rst_n`` reaches ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` through logic
@@ -243,8 +244,17 @@ clock gate through its test enable. Every scan flop has only an inverting
 output, so each stage of a chain inverts its data. Hold ``scan_en`` low in
 functional mode.
 
-The block is timed in two modes: ``func``, with ``scan_en`` low, and
-``shift``, with ``scan_en`` high and both clocks at 10 ns. No mode times
+The block is timed in two modes: ``func``, with ``scan_en`` held low, and
+``shift``, with both clocks at 10 ns and ``scan_en`` a free input, so that
+its paths to every SE pin and clock-gate test enable are timed for setup
+and hold. Change ``scan_en`` at the block's pin only in this window after
+a rising edge at the ``clk`` pin: no earlier than the mean ``clk`` arrival
+at the block's registers (216.0 ps fast, 369.5 ps slow in r26), and settled
+no later than 4,000 ps after that arrival, the shift budget of section
+"Port timing". Sign-off of
+r26 timed its 17,021 endpoints, 16,206 SE pins and 815 clock-gate test
+enables, with hold slack of +33.9 ps at the fast corner and +63.8 ps at the
+slow one, and setup slack of +4,530 ps at the slow corner. No mode times
 ``scan_en`` changing at speed.
 
 Power
@@ -265,13 +275,13 @@ block, the drop will be larger than the figures below.
 
 The block's share of the IR-drop budget is 3% of the supply on each rail,
 counted from the bumps, and the drop in your own grid and bumps comes on top
-of it. Sign-off of r22 reads 1.47% (10.3 mV) on VSS and on VDD, both at the
-supply pins of ``u_mem_i2m_even``. The block
-therefore meets its share.
+of it. Sign-off of r26 reads 0.96% (6.7 mV) on VSS, at the supply pins of
+``u_mem_i2m_even``, and 0.95% (6.6 mV) on VDD, at those of
+``u_mem_m2o_even``. The block therefore meets its share.
 
 The power and IR-drop figures are estimates, because the SRAMs have only the
-typical fakeram model. Sign-off's power of r22 is 67.4 mW on the workload
-bench at the typical corner. 58.5 mW of it is in the SRAM macros, from that
+typical fakeram model. Sign-off's power of r26 is 44.8 mW on the workload
+bench at the typical corner. 35.8 mW of it is in the SRAM macros, from that
 model with 3 mW added to each macro, and the IR drop is computed at this
 power.
 
@@ -305,7 +315,7 @@ anywhere within the block's latency range, and prints a path of each stream.
 This bound is harsher than the specification's mean arrival, and it uses no
 derates or uncertainty. The slacks are printed, not judged.
 
-On r22's views both corners pass::
+On r26's views both corners pass::
 
     PASS: views_check slow: tdec 212.274 x 133.650 um, 255 signal pins and 2 supply pins, 314 port arcs, clocks axil_clk and clk
     PASS: views_check fast: tdec 212.274 x 133.650 um, 255 signal pins and 2 supply pins, 314 port arcs, clocks axil_clk and clk

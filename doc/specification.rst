@@ -272,9 +272,9 @@ item                                        value          run
 setup uncertainty                           30 ps
 setup time of a scan flop (SDFHx1, LVT)     about 29 ps    r02
 left for launch, logic and local skew       about 941 ps
-worst setup slack, slow corner              +6.9 ps        r22
-clock insertion, slow corner                508 to 653 ps  r22
-``clk`` skew, slow and fast corner          144, 108 ps    r22
+worst setup slack, slow corner              +10.8 ps       r26
+clock insertion, slow corner                366 to 434 ps  r26
+``clk`` skew, slow and fast corner          68, 46 ps      r26
 =========================================== ============== =====
 
 Paths between the register block and the core get one ``clk`` period,
@@ -285,9 +285,11 @@ sign-off requires every port register to be clocked within 50 ps of that
 mean. An LLR input arrives 450 ps after the mean, so it has about
 1,000 - 450 - 50 - 30 - 29 = 441 ps for its buffer and logic to the earliest
 port register. In r13, 7 of the 275 port registers were more than 50 ps from
-their mean, the worst ``reset_delay[0]`` at 58.6 ps. In r22 none of the
-258 is more than 40.7 ps from it at any corner (``u_loader/beat[1]``, slow
-corner).
+their mean, the worst ``reset_delay[0]`` at 58.6 ps. In r26 none of the
+258 is more than 20.3 ps from it at any corner (``u_loader/beat[7]``, slow
+corner). In the shift mode, where ``scan_en`` is timed, every scan flop is a
+port register, and sign-off's band there is 500 ps, 5% of the 10 ns period;
+in r26 the 16,169 ``clk`` registers lie within 32.0 ps of their mean.
 
 The AXI4-Lite ports have 1,100 ps outside the block in each direction, which
 together exceed the 2,000 ps ``axil_clk`` period. No path may therefore run
@@ -345,6 +347,10 @@ global route, calibrated estimate           +4.0 ps                   r25
 routed and extracted, before the ECO        -7.7 ps, 4 endpoints      r25
 after the routed ECO                        +0.4 ps                   r25
 sign-off                                    +5.6 ps                   r25
+global route, calibrated estimate           +4.0 ps                   r26
+routed and extracted, before the ECO        +1.3 ps                   r26
+after the routed ECO                        +9.2 ps                   r26
+sign-off                                    +9.2 ps                   r26
 =========================================== ========================= =====
 
 In r13 the endpoint left was ``rst_n`` to ``reset_delay[0]``, whose clock
@@ -355,13 +361,19 @@ slow (+29.0 ps) corners have more room. The fast corner is left with almost
 no margin. No ``make eco`` has run on r22. In r25, with the calibrated
 estimate and the clock tree of release 1.1, sign-off reads hold +5.6 ps at
 the fast corner (``u_middle`` scan input), +15.7 ps typical and +24.2 ps
-slow.
+slow. In r26, the release run of 1.1, it reads +9.2 ps at the fast corner
+(``u_reorder/chain[544]`` to the scan input of ``chain[543]``), +17.1 ps
+typical and +32.8 ps slow, the same in both modes. The paths from
+``scan_en``, timed in the shift mode, hold +33.9 ps at the fast corner and
++63.8 ps at the slow one (r26b).
 
 Modes and test
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
-clocks run at 100 MHz. Every flop is a scan flop. There are 16 scan chains:
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is held at 0.
+In ``shift``, both clocks run at 100 MHz and ``scan_en`` is a free input
+under the 4,000 ps shift budget, so that its paths to every SE pin and
+clock-gate test enable are timed for setup and hold. Every flop is a scan flop. There are 16 scan chains:
 chains 0 to 14 hold ``clk`` registers and chain 15 holds only the register
 block's ``axil_clk`` registers, so no chain mixes clocks. Clock-gate test
 enables are driven by ``scan_en``. In r22 the 16,158 ``clk`` flops make 12

@@ -8,7 +8,7 @@ than 23,200 cycles after its last stored beat when the decoder is free
 the same for every frame, and that under back-to-back input the time from
 ``stat_frame_start`` to the frame's first output beat be the same for every
 frame. This record checks each claim frame by frame, on the RTL and on the
-final (routed) netlist of run r22.
+final (routed) netlist of run r26, the release run of 1.1.
 
 What was run
 ------------
@@ -19,17 +19,16 @@ last stored beat, and the cycles from each of them to the output::
 
     cycle 43275: frame 1 (vector 1) first beat, started at cycle 21780, stored at cycle 539, 21495 cycles from its start, 42736 from its last stored beat
 
-The record is this command, run in a clean checkout of commit 1598954 after
-run r22's ``make signoff`` and its second ``signoff`` run on the same
-layout, which left the gate-level logs in
+The record is this command, run in the clean checkout of commit 8423005
+after run r26's ``make signoff``, which left the gate-level logs in
 ``build/signoff/tdec/gatesim/final``::
 
-    make latency-record NUM_CORES=6
+    make latency-record NUM_CORES=4
 
 It runs ``tb/run_bench.sh +test=workload +test=latency`` on the RTL under
 Verilator (logs named ``rtl`` below), then ``scripts/latency_record.py``
 over those two logs and over the workload and latency logs of the
-sign-off's gate-level runs on r22's final (routed) netlist, from its four
+sign-off's gate-level runs on r26's final (routed) netlist, from its four
 start states (``final/ones`` and ``final/seed1`` to ``final/seed3``). The
 sign-off built its gate-level bench from the same ``tb/tdec_tb.sv``, so
 every log prints the per-frame lines, and every column is read from them.
@@ -69,10 +68,10 @@ is written by ``scripts/latency_record.py``.
 Bad inputs
 ----------
 
-``make latency-record-fails`` takes one cycle off frame 1's latency in r22's
+``make latency-record-fails`` takes one cycle off frame 1's latency in r26's
 ``final/ones`` latency log, in its first-beat line and its last-beat line
 alike, and runs the script on it with the matching workload log. The
-script must fail on it, and did::
+script must fail on it, and did on r26's logs::
 
     FAIL: latency, every frame with the decoder free: 21,497, 21,498 cycles over 4 frames, equal
     FAIL: latency_record: latency, every frame with the decoder free is 21,497, 21,498, not equal
@@ -105,4 +104,5 @@ Not run
 The sign-off's logs on the synthesized netlist were not read. Frame time
 and latency under output backpressure are outside these claims and were
 not tabulated. The hand-run bad inputs in the table above were run on
-r13's logs and were not repeated on r22's.
+r13's logs and were not repeated on r22's or r26's. The tables of section
+"Result" are r26's, and equal r22's to the cycle.

@@ -82,6 +82,11 @@ r25   61fd977  2       route, ECO   +10.2     0.0          +0.4    0          0 
 r25   61fd977  2       sign-off     +10.2     0.0          +5.6    0          0      62,263   11,035
 r25   trial    2       clock tree   0.0       0.0          -1.3    not run    none   not kept not kept
 r25   trial    2       global route +41.0     0.0          +4.0    0          none   not kept not kept
+r26   8423005  2       global route +41.0     0.0          +4.0    0          none   not kept not kept
+r26   8423005  2       route        +30.2     0.0          +1.3    0          0      not kept not kept
+r26   8423005  2       route, ECO   +10.8     0.0          +9.2    0          0      not kept not kept
+r26   8423005  2       sign-off     +10.8     0.0          +9.2    0          0      62,355   11,021
+r26b  7a8d408  2       sign-off     +10.8     0.0          +9.2    0          0      62,355   11,021
 ===== ======== ======= ============ ========= ============ ======= ========== ====== ======== =========
 
 Records: ``r01-first-synthesis.rst``, ``r02-placement-two-windows.rst``,
@@ -106,14 +111,17 @@ clock-tree row is trial t16, the flow of commit 5084253, and the global-route
 row trial t12), ``r25-release-attempt.rst`` (the first release run of
 release 1.1, which failed on slew and the record check, and the trials on its
 databases that followed; its trial rows are trial t24, the flow of the
-commit after that record, from r25's placement). The latency and
-frame time of every frame, on the RTL and on r22's final netlist, are in
-``latency-record.rst``.
+commit after that record, from r25's placement), ``r26-release.rst`` (the
+release run of release 1.1; its r26b row is ``signoff`` again on r26's
+layout with the shift mode timing ``scan_en``). The latency and frame time of
+every frame, on the RTL and on r26's final netlist, are in
+``latency-record.rst``, and the restart after an output stall in
+``restart-record.rst``.
 
 The records "Register fanout" and "Cloned registers" are generated.
 ``make own-fanout`` and ``make own-clones`` write them to ``build/own`` on
 every run, and with the run named (for example ``OWN_RUN=r14``) they renew
-the copies in ``runs/`` as well. The copies there now are from run r22.
+the copies in ``runs/`` as well. The copies there now are from run r26.
 
 Runs r05b and r06 share their synthesis and placement. Run r07 is the
 placement of CI's clean-clone run below, with the loader's ready flop closing
