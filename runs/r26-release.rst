@@ -135,3 +135,17 @@ on the same layout, in a clone of commit 7a8d408 beside the locked files::
 The record check is not applicable in a run that writes
 ``runs/signoff.csv``; the file now holds r26b's figures. The mutant
 survivors are r26's four.
+
+A second full ``signoff run signoff/tdec.toml -j 6`` on the same layout, in
+that clone at commit 3ed8868, which holds r26b's ``runs/signoff.csv``, ended
+``SIGNOFF PASS tdec: 29 passed`` with the record check's 18 figures within
+2%.
+
+CI
+--
+
+``.ci/run`` with an empty home folder passed on a clean clone of commit
+3ed8868 in 14 minutes 15 seconds at 8 threads, beside that ``signoff`` run:
+the model tests (13 passed, 0 failed), both gate proofs and their failing
+cases, ``signoff`` design, bench, coverage and mutants, and the flow through
+placement with its checks and the flipped-macro case (rejected).

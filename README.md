@@ -53,7 +53,9 @@ it at 1 there, and no path from it was timed. On r26's layout with commit
 The full `signoff run signoff/tdec.toml --record` of run r26b on the same
 layout ended SIGNOFF PASS with 28 checks passed (record not applicable, as
 it wrote the figures) and renewed `runs/signoff.csv`, since the exceptions
-fell from two to one and the timed endpoints rose from 67,626 to 84,647.
+fell from two to one and the timed endpoints rose from 67,626 to 84,647. A
+second full `signoff run` on the same layout at commit 3ed8868, against the
+renewed record, ended SIGNOFF PASS with 29 checks passed.
 
 A routed ECO that adds hold buffers (`make eco`) costs a first router
 iteration over the whole die with the installed OpenROAD, because its router
