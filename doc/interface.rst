@@ -74,8 +74,8 @@ accepted (``s_axis_tready`` high) while the buffer to fill is free. A frame
 whose last beat is stored waits in its buffer until the decoder is free, and
 the buffer is free again once that frame has been decoded.
 
-Two framing errors are handled so that every frame still produces one output
-frame with the same latency:
+Two framing errors are handled so that every stored frame still produces one
+output frame with the same latency:
 
 * Early ``tlast`` at beat b < 255: the frame ends there. Channel bits from
   8(b + 1) onward read as zero LLRs. Status bit ``EARLY`` is set.
